@@ -1,0 +1,212 @@
+Torus-ATTN attention cluster
+============================
+
+The cluster computes FP8 attention for eight query rows at once. Each of eight identical tiles
+(``attn_tile``) holds one query row. The top level (``attn_cluster``) loads keys and values from a
+256-bit AXI4-Stream port into ping-pong SRAM buffers and streams them, one chunk per cycle, through
+the chain of tiles. Every tile scores each key against its query, keeps a running softmax, and
+accumulates probabilities times values. At the end of a query group each tile divides by its running
+sum and drains 64 BF16 results onto a drain bus that runs back along the chain to the top, where
+they are buffered and sent out on a 128-bit AXI4-Stream result port. An APB4 port on its own clock
+holds control and status.
+
+The numbers and roundings are in :doc:`numerics`, the ports and registers in :doc:`interface`, and
+the floorplan, power grid and clock tree in :doc:`floorplan`. The Python reference model
+(``model/attn_model.py``) is the executable part of this specification.
+
+Levels and names
+----------------
+
+========== ================ =============================================== =========================
+level      module           instances                                       placed as
+========== ================ =============================================== =========================
+tile       ``attn_tile``    ``u_tile0`` to ``u_tile7``, ``tile_id`` 0 to 7 hardened partition
+top        ``attn_cluster`` one                                             the cluster, tiles as macros
+========== ================ =============================================== =========================
+
+========== ===============================================================================
+kind       names
+========== ===============================================================================
+clocks     ``clk_core`` (1.0 GHz, also the tile's clock port), ``pclk`` (100 MHz, APB)
+modes      ``func``, ``shift`` (scan shift, both clocks at 10 ns)
+resets     ``core_rst_n`` and ``presetn`` at the top, ``rst_n`` at the tile
+========== ===============================================================================
+
+The width of the dot unit is ``LANES`` in package ``attn_pkg``. The plan is 16 lanes, and 8 is
+accepted. The cell counts of the first synthesis decide between them (see the runs table).
+
+Data formats
+------------
+
+Q, K and V are MXFP8: E4M3 elements with one E8M0 scale for every 32 elements along the reduction
+dimension. The head dimension is 64, so a query row or a key is 64 elements with two scales. V
+arrives transposed, so a row *d* of V holds dimension *d* of 32 keys with one scale. Q and K arrive
+rotated by a fixed 64-point Hadamard transform, which cancels in the scores, and the softmax scale and
+log2 e are already folded into Q. A probability is therefore ``exp2(s - m)``.
+
+Results are 64 BF16 values per query row, rounded to nearest even. A row with a NaN input or an FP32
+overflow anywhere in its computation gives 0x7FC0 in all 64 places.
+
+Operation
+---------
+
+A query group is *N* blocks of 32 keys (*N* at least 1). For each block a tile does the following:
+
+1. It forms the 32 scores ``s_j = q . k_j`` with its dot unit, two MX block products per key added in
+   FP32, and updates the running maximum ``m`` with each score in one cycle.
+2. After the block's last key it computes ``p_j = exp2(s_j - m)`` to BF16 on two exp2 pipes and
+   requantizes the 32 probabilities to E4M3 with one E8M0 scale.
+3. It multiplies the requantized probabilities with V in the same dot unit, giving one FP32 word
+   ``o_d`` for each of the 64 dimensions.
+4. It rescales the accumulator by ``r = exp2(m_old - m_new)`` and adds ``o_d``. The running sum ``l``
+   is rescaled the same way and adds the exact sum of the requantized probabilities.
+
+The first block of a group loads the accumulator and the running sum instead of rescaling them, so
+that no value left over from an earlier group (or from power-up) can reach the result. At the end of
+the group every tile divides each accumulator word by ``l`` and rounds the quotient to BF16.
+
+Stream schedule
+---------------
+
+One block takes ``4096/LANES + 52`` cycles on the stream, 308 with 16 lanes:
+
+========= ====== ==============================================================================
+phase     beats  content of a beat (16 lanes)
+========= ====== ==============================================================================
+key       128    key *j* = 0..31, chunk *c* = 0..3 (dimensions 16c to 16c+15), scale of that key block
+gap       52     none
+value     128    dimension *d* = 0..63, half *h* = 0..1 (keys 16h to 16h+15), scale of V row *d*
+========= ====== ==============================================================================
+
+Key beats of a group's first block carry the ``first`` flag and value beats of its last block the
+``last`` flag. The sequencer may pause only between blocks. The gap is exactly 52 cycles, because
+it is the tile's budget from the last key beat to the requantized probabilities:
+
+=================================================================== ======= ===========
+step                                                                cycles  done by
+=================================================================== ======= ===========
+feedthrough register                                                1       1
+dot unit (decode, multiply, align, tree, accumulate, normalize, round) 8     9
+score add                                                           3       12
+running max and block max                                           1       13
+exp2 of block max and old max, one on each pipe                     1       14
+32 exp2 issues on two pipes                                         16      30
+exp2 pipe and requantizer                                           8       38
+margin                                                              14      52
+=================================================================== ======= ===========
+
+One exp2 pipe would need 34 issue cycles and finish after 52, so the tile has two.
+
+Query side channel
+~~~~~~~~~~~~~~~~~~
+
+The query rows travel on a 32-bit side channel of the stream at the Q staging SRAM's rate of one word
+per cycle. A set is eight rows of 17 words (16 words of four elements and one word with the two
+scales), 136 words in all. The next group's set is sent during the current group's last block,
+starting a few cycles into the gap, after the last key beat has passed every tile. The rest of the
+gap and the value phase need no Q, so a group boundary costs no cycles. The first group after idle
+waits 136 cycles for its set.
+
+Drain
+~~~~~
+
+The last value beat of a group starts the drain in every tile at a fixed delay of 24 cycles after
+the beat passes, so the tiles act in step. Each tile then produces one BF16 quotient every 4 cycles
+and inserts it into its own 16-bit lane of the 128-bit drain bus, passing the other lanes through
+its drain register. A drain beat therefore carries word *d* of all eight rows, and 64 beats arrive
+at the top 4 cycles apart.
+
+The tile reads accumulator word *d* at 24 + 4d cycles after the last value beat. The next group's
+first write to that word comes at least 180 + 2d cycles after it (key phase and gap), so the read
+always comes first.
+
+The collector at the top holds beats *d* and *d+1* and writes eight 32-bit words, each with one
+row's dimensions *d* and *d+1*, into the results SRAM. A row-major result beat is then four reads.
+The results SRAM holds exactly one group and the drain cannot stall, so the sequencer starts a
+group's last block only when the results buffer is free. It reserves the buffer when the last block
+starts and frees it when the group's final result beat is accepted. Groups of three or more blocks
+run at the full block rate while the result port is ready. Shorter groups, or a stalled result port,
+make the sequencer wait before a last block.
+
+Throughput
+~~~~~~~~~~
+
+With 16 lanes one block of 32 keys for all eight rows takes 308 cycles. The cluster bench's workload
+run measures it as ``FIGURE block_cycles`` and prints ``FIGURE lanes``. The goal is
+``block_cycles - 4096/lanes`` at most 52.
+
+Tile
+----
+
+============ ===========================================================================================
+unit         contents
+============ ===========================================================================================
+feedthrough  stream and drain registers, one cycle port to port
+Q store      64 E4M3 and 2 E8M0, written by side-channel words whose row equals ``tile_id``
+dot unit     LANES lanes of E4M3 decode and significand product, a 42-bit exact adder tree and two-beat
+             accumulate, normalize, scales, one FP32 rounding. Shared by scores and by P times V
+score path   FP32 adder for the two block results, 32-entry score buffer, running max and block max
+softmax      two exp2 pipes, requantizer, P buffer (32 E4M3 and one E8M0)
+accumulator  64 FP32 words with one clock gate per word, update ``acc * r + o`` at one word every 2 cycles
+running sum  exact sum of the requantized block, FP32 multiply by ``r`` and add
+divider      divisor latched at drain start, one BF16 quotient every 4 cycles, NaN rows forced
+control      phase tracking from beat flags, two NaN flags by group parity, clock-gate enables
+============ ===========================================================================================
+
+Because the last block's events still leave the pipeline while the next group's first key beats
+arrive, the tile keeps two NaN flags indexed by group parity. Every event carries its group's
+parity, and a flag is cleared by the first key beat of a group of its parity.
+
+Top
+---
+
+============== ===========================================================================================
+unit           contents
+============== ===========================================================================================
+load port      AXI4-Stream 256-bit slave with a skid register and a check of the beat order
+K/V buffers    ping and pong, each two 256x128 SRAMs side by side holding two blocks of K and V
+scale buffers  two 256x32 SRAMs, ping and pong, 32 words per block
+Q staging      one 256x32 SRAM holding two query sets of 128 words, scales in registers
+sequencer      builds stream beats from one 128-bit SRAM half per cycle, keeps the 52-cycle gap, sets the
+               flags, sends the next query set, holds a last block while the results buffer is reserved,
+               enables the tile root clock gates
+root gates     one clock gate per tile beside the tile's clock pin
+collector      holds drain beats *d* and *d+1* and writes them into the 256x32 results SRAM
+result port    AXI4-Stream 128-bit master, row-major, ``tlast`` on each group's last beat
+APB registers  control, status, group count, error flags, with PSLVERR on unmapped offsets
+crossings      request and acknowledge handshakes with held data, two-flop synchronizers
+resets         one synchronizer per domain for assertion and release, bypassed by ``test_mode``
+============== ===========================================================================================
+
+Every SRAM sits behind a wrapper. The SRAM views are typical-only, so their timing carries a 10%
+derate, and figures that rest on them are estimates. Their inputs need about 50 ps of hold, so the
+wrappers launch address, data, write and enable from falling-edge flops, which gives about 500 ps of
+hold margin without hold buffers. The read data is captured on the rising edge.
+
+Resets
+------
+
+Both reset inputs are asynchronous. We synchronize their assertion as well as their release, so
+that the handshake outputs (``s_load_tready``, ``m_result_tvalid``, ``apb_pready``) change only at a
+clock edge. They drop at the edge after the synchronized reset asserts, and the logic behind them is
+reset at the next edge. A core reset alone returns the load port, sequencer, tiles and collector to
+idle and leaves the APB registers as they were. After it, the load port discards beats until a beat
+that starts a group, so a beat that the router held across the reset cannot shift a group. An APB
+reset alone returns the registers to their reset values and leaves a group in flight undisturbed,
+since the core latches its configuration at each group start. :doc:`interface` states the outcome of
+every case.
+
+Scan and clock gating
+---------------------
+
+Full scan uses ``SDFHx1`` flops, which have no asynchronous reset, so every reset inside the design
+is synchronous. Only the reset synchronizer flops are non-scan. Each tile has four chains, and the
+top has two chains on ``clk_core`` and one on ``pclk``, so the top has ``scan_in[34:0]`` and
+``scan_out[34:0]``. Tile chains are routed to top ports, never tile to tile. A chain never mixes
+clocks and never ends on a synchronizer's first stage. Falling-edge flops come first in their chain.
+
+Every clock gate has ``scan_en`` as its test enable. Leaf gates come from synthesis, the accumulator
+has one gate per word, and each tile has a root gate at the top. The root gates stop a tile's whole
+tree when the cluster is idle, which is how the idle power target is met. A root gate is forced on in
+shift, and while the tile is in reset until two cycles after the tile's registered reset has
+released, so that the tile always sees the edges that take it out of reset.
