@@ -95,9 +95,14 @@ module attn_result_port (
     end
   end
 
+  for (genvar index = 0; index < 4; index++) begin : g_staging
+    always_ff @(posedge clk) begin
+      if (captured && captured_word == index)
+        staging[32*index +: 32] <= read_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (captured)
-      staging[32*captured_word +: 32] <= read_data;
     if (captured && captured_word == 2'd3)
       staging_last <= captured_last;
   end
