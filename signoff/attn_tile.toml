@@ -1,2 +1,48 @@
 include = "signoff/attn_tile.limits.toml"
 design = "designs/attn_tile.json"
+
+[files]
+synth = "build/attn_tile/synth/attn_tile.v"
+def = "build/attn_tile/final/attn_tile.def"
+gds = "build/attn_tile/final/attn_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_tile_shift.sdc"]
+
+# Links to the neighbouring tiles: 0.70 ns outside, with an input minimum of -0.03 ns that keeps the hold
+# margin inside the tile.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.03, 0.70]
+output_ns = [0.0, 0.70]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 30
+
+# Shift runs at 10 ns, and the top gives its scan ports half of that.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.03, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 30
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched into four chains after a first placement; the RTL ties scan_out low"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]

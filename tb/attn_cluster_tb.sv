@@ -293,7 +293,7 @@ module attn_cluster_tb;
     return -1;
   endfunction
 
-  // Bench state shared with the clocked processes
+  // State of the load driver and result checker
   longint cycle = 0;
   int core_reset_edges = 0;
   bit core_reset_acted = 1'b0;
