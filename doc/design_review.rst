@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
 requirements and the plan. They worked concrete cases through it and reported faults that they could
 show. A second reading of the plan later added three cases (rows 12 to 14). The table keeps each
 failing case, its severity, the fix that went into the specification, and the test or run that
-covers it. The last column says whether that test has run and passed on the current design.
+covers it. The last column says whether that test has run and passed on the current design. "Passes" means that every bench run passed in ``signoff run --only bench`` at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -26,15 +26,15 @@ covers it. The last column says whether that test has run and passed on the curr
        no reset.
      - model check ``test_first_block_select``; bench run ``specials`` (overflowing group, then a
        clean group); gate simulation from all ones in the sign-off gatesim check
-     - see below
+     - model check and bench pass; gate simulation not run yet
    * - 2
      - The results SRAM holds one group and the drain cannot stall. With two-block groups and the
        result port stalled for 300 cycles, the next drain overwrote unread rows.
      - high
      - A group's last block starts only when the results buffer is free. A second results SRAM was
        not added, since the SRAM set is fixed.
-     - bench run ``short`` (backpressure across a drain, groups of one and two blocks)
-     - see below
+     - bench run ``backpressure`` on case ``short`` (a 600-cycle stall across a drain, groups of one and two blocks)
+     - passes
    * - 3
      - Words holding rows 2k and 2k+1 of one dimension needed eight reads per row-major beat, 768
        SRAM cycles per group, 384 per block.
@@ -42,14 +42,14 @@ covers it. The last column says whether that test has run and passed on the curr
      - The collector holds drain beats *d* and *d+1* and writes words of one row, so a result beat is
        four reads.
      - bench run ``workload`` (result order and ``block_cycles``)
-     - see below
+     - passes
    * - 4
      - A 38-bit window lost q = (448, 448, 2^-9), k = (448, -448, 2^-9), whose exact sum is 2^-18.
      - high
      - Products span 2^-18 to 2^17 and sums use a 42-bit two's-complement window.
      - model check ``test_window_exact``; bench run ``specials`` (cancellation, smallest subnormal
        products, 32 products of 448 x 448)
-     - see below
+     - passes
    * - 5
      - The drain latched the NaN flag after the next group's first key beats could already have set
        or cleared it, so a NaN moved between groups.
@@ -57,14 +57,14 @@ covers it. The last column says whether that test has run and passed on the curr
      - Two flags indexed by group parity, every event tagged with its parity, Q checked when used.
      - model check ``test_nan_per_group``; bench run ``specials`` (NaN in the last value beat, then a
        clean group, and the reverse order)
-     - see below
+     - passes
    * - 6
      - A query load through the 32-bit Q staging SRAM took 128 cycles at each group boundary, so
        ``block_cycles`` never reached 308.
      - high
      - The query set travels on a side channel of the stream during the previous group's last block.
      - bench run ``workload``, ``FIGURE block_cycles`` against the goal
-     - see below
+     - passes (``block_cycles`` 308)
    * - 7
      - A registered ``tready`` stayed high at the edge after ``core_rst_n`` fell, so a beat counted as
        sent was dropped by the reset.
@@ -72,14 +72,14 @@ covers it. The last column says whether that test has run and passed on the curr
      - Superseded by row 14: reset assertion is synchronized, and the handshake outputs drop from
        flops one edge before the logic behind them resets.
      - bench runs ``core_reset`` and ``core_reset_readout``
-     - see below
+     - passes
    * - 8
      - The root gate's force-on dropped with ``rst_n``, so the gate blocked the edge that releases the
        tile's registered reset, and the first query word after reset was lost.
      - medium
      - Root gates stay forced on until two cycles after the tile's registered reset has released.
      - bench run ``core_reset`` (traffic in the first cycle after reset)
-     - see below
+     - passes
    * - 9
      - About 50 ps of hold on 720 SRAM inputs would need four hold buffers each, 12.5% of the top's
        cell area against the 8% target.
@@ -92,7 +92,7 @@ covers it. The last column says whether that test has run and passed on the curr
      - medium
      - The tile is sized from the first synthesized scan netlist at 58%, and the die is derived again.
      - first synthesis and floorplan, with the floorplan check
-     - see below
+     - first synthesis and placement done, see the runs table
    * - 11
      - Channel rows are about 6 um long, and the tap command skips rows under 14 um, so seven root
        gates broke the 30 um tap rule.
@@ -100,7 +100,7 @@ covers it. The last column says whether that test has run and passed on the curr
      - Taps are placed by script in every channel row that can hold a cell, and the floorplan check
        counts them.
      - ``signoff run --early`` at the top (tap rule), top placement
-     - see below
+     - top placement and ``--early`` pass, see the runs table
    * - 12
      - A one-block group passed the "results buffer empty" test one cycle after the previous group's
        last value beat, because that group's first result word is written only about 35 cycles
@@ -108,8 +108,8 @@ covers it. The last column says whether that test has run and passed on the curr
      - high
      - The results buffer is reserved when a last block starts and released when that group's final
        result beat is accepted.
-     - bench run ``short`` (a one-block group right after a group's last block, result port stalled)
-     - see below
+     - bench run ``backpressure`` on case ``short`` (a one-block group right after a group's last block, result port stalled)
+     - passes
    * - 13
      - After a core reset the router's held beat (beat 41 of 64 key beats) was taken as the start of a
        new block, so later keys were misplaced without an error.
@@ -117,7 +117,7 @@ covers it. The last column says whether that test has run and passed on the curr
      - ``s_load_tuser[3]`` marks a group's first beat. After a core reset, or a load-order error, the
        load port accepts and discards beats until one carries it.
      - bench run ``core_reset`` (reset while the router holds a key beat, then a full group)
-     - see below
+     - passes
    * - 14
      - Gating ``tready`` and ``tvalid`` with an asynchronously asserted reset changed them inside the
        neighbour's setup window, so a beat could be lost or repeated.
@@ -126,7 +126,7 @@ covers it. The last column says whether that test has run and passed on the curr
        flops at one edge and the logic behind them resets at the next.
      - bench runs ``core_reset``, ``core_reset_readout`` and ``apb_reset`` (reset asserted off the
        clock edge, handshakes checked to change only after an edge)
-     - see below
+     - passes
 
 The reviewers also recomputed these parts and found them sound: the 52-cycle budget, the accumulator
 read before the next group's write, the K/V, scale and Q capacities, pin counts against tracks, the

@@ -1,0 +1,188 @@
+# Torus-ATTN: FP8 attention cluster on ASAP7. Tools for each step are set in tools/tools.mk.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE
+
+# platform
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+# RVT and LVT only. Without SLVT the leakage target (SLVT at most 25% of cells) holds by construction.
+VT_FLAVORS := R L
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,$(VT_FLAVORS), \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+LIBS_SS := $(strip $(call corner_libs,SS))
+LIBS_TT := $(strip $(call corner_libs,TT))
+LIBS_FF := $(strip $(call corner_libs,FF))
+CLOCK_GATE := ICGx1_ASAP7_75t_R
+# Small cells that crowd the pins, flops without a scan twin, latches, the larger clock gates, and LVT
+# flops (the scan flop is RVT) are left out of synthesis and repair.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHLx* DLLx* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQN*_L DFFLQN*_L
+export PLATFORM_DIR TECH_LEF SC_LEFS LIBS_SS LIBS_TT LIBS_FF DONT_USE
+
+# stamp(settings): changes only when the content of the prerequisites, or the settings, change
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesize(top, folder, rtl, sdc, macro libraries, black boxes)
+synthesize = mkdir -p $(2) && SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL='$(3)' SYNTH_SDC=$(4) \
+  SYNTH_LIBS='$(LIBS_SS) $(5)' SYNTH_BLACKBOX='$(6)' SYNTH_DONT_USE='$(DONT_USE)' \
+  SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_THREADS=$(THREADS) $(call SYNTHESIZE,$(2)) > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+# ---------------------------------------------------------------- tile
+TILE := build/attn_tile
+TILE_SDC := constraints/attn_tile_func.sdc
+TILE_RTL ?= $(or $(call rtl_files,designs/attn_tile.json),rtl/attn_pkg.sv rtl/attn_tile.sv)
+# Synthesis finds modules missing from the list in rtl/, so without the list every file counts.
+TILE_RTL_INPUTS := $(TILE_RTL) $(or $(wildcard designs/attn_tile.json),$(wildcard rtl/*.sv))
+TILE_FLOW := flow/tile/settings.tcl flow/tile/libraries.tcl
+TILE_VIEWS := $(TILE)/views
+tile_env = DESIGN=attn_tile FLOW_SDC=$(TILE_SDC) REPORTS=$(TILE)/reports
+
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile views-tile equiv-tile check-floorplan-tile \
+  check-floorplan-tile-fault early-tile
+
+synth-tile: $(TILE)/synth/attn_tile.v
+floorplan-tile: $(TILE)/1_floorplan.odb
+pdn-tile: $(TILE)/2_pdn.odb
+place-tile: $(TILE)/3_place.odb
+views-tile: $(TILE_VIEWS)/attn_tile.lef $(TILE_VIEWS)/attn_tile_ss.lib $(TILE_VIEWS)/attn_tile_tt.lib \
+  $(TILE_VIEWS)/attn_tile_ff.lib
+
+# synthesis
+$(TILE)/synth/stamp: $(TILE_RTL_INPUTS) tools/synth.tcl $(TILE_SDC) FORCE
+	$(call stamp,$(LIBS_SS) $(DONT_USE) $(CLOCK_GATE))
+
+$(TILE)/synth/attn_tile.v: $(TILE)/synth/stamp
+	$(call synthesize,attn_tile,$(@D),$(TILE_RTL),$(TILE_SDC))
+	grep -h '^Note: \[FLOW-040\]' $(@D)/synth.log
+
+# floorplan, with the scan flops swapped in
+$(TILE)/floorplan.stamp: $(TILE)/synth/attn_tile.v flow/tile/floorplan.tcl flow/tile/scan.tcl $(TILE_FLOW) \
+  $(TILE_SDC) FORCE
+	$(call stamp,$(TECH_LEF) $(SC_LEFS) $(LIBS_SS))
+
+$(TILE)/1_floorplan.odb: $(TILE)/floorplan.stamp
+	mkdir -p $(TILE)/logs
+	$(tile_env) NETLIST=$(TILE)/synth/attn_tile.v OUT_DB=$@ OUT_DEF=$(TILE)/1_floorplan.def \
+	  $(call pnr_stage,flow/tile/floorplan.tcl,$(TILE)/logs/1_floorplan.log)
+	$(PNR_LOG_CHECK) $(TILE)/logs/1_floorplan.log
+
+# power grid
+$(TILE)/pdn.stamp: $(TILE)/1_floorplan.odb flow/tile/pdn.tcl $(TILE_FLOW) FORCE
+	$(call stamp)
+
+$(TILE)/2_pdn.odb: $(TILE)/pdn.stamp
+	$(tile_env) IN_DB=$(TILE)/1_floorplan.odb OUT_DB=$@ \
+	  $(call pnr_stage,flow/tile/pdn.tcl,$(TILE)/logs/2_pdn.log)
+	$(PNR_LOG_CHECK) $(TILE)/logs/2_pdn.log
+
+# placement, with the scan chains stitched
+$(TILE)/place.stamp: $(TILE)/2_pdn.odb flow/tile/place.tcl flow/tile/scan.tcl flow/tile/late_units.tcl \
+  $(TILE_FLOW) $(TILE_SDC) FORCE
+	$(call stamp,$(LIBS_SS) $(DONT_USE))
+
+$(TILE)/3_place.odb: $(TILE)/place.stamp
+	$(tile_env) IN_DB=$(TILE)/2_pdn.odb OUT_DB=$@ OUT_DEF=$(TILE)/3_place.def OUT_NETLIST=$(TILE)/3_place.v \
+	  $(call pnr_stage,flow/tile/place.tcl,$(TILE)/logs/3_place.log)
+	$(PNR_LOG_CHECK) $(TILE)/logs/3_place.log
+
+$(TILE)/3_place.def $(TILE)/3_place.v $(TILE)/1_floorplan.def: $(TILE)/3_place.odb
+
+# abstract views for the top, one session for each corner, from the latest stage that is scripted
+TILE_VIEW_DB ?= $(TILE)/3_place.odb
+
+$(TILE)/views.stamp: $(TILE_VIEW_DB) flow/tile/views.tcl $(TILE_FLOW) $(TILE_SDC) FORCE
+	$(call stamp,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(TILE_VIEWS)/attn_tile.lef: $(TILE)/views.stamp
+	mkdir -p $(@D)
+	$(tile_env) IN_DB=$(TILE_VIEW_DB) VIEW=lef OUT_VIEW=$@ \
+	  $(call pnr_stage,flow/tile/views.tcl,$(TILE)/logs/views_lef.log)
+
+$(TILE_VIEWS)/attn_tile_%.lib: $(TILE)/views.stamp
+	mkdir -p $(@D)
+	$(tile_env) IN_DB=$(TILE_VIEW_DB) VIEW=lib CORNER=$* OUT_VIEW=$@ \
+	  $(call pnr_stage,flow/tile/views.tcl,$(TILE)/logs/views_$*.log)
+	$(PNR_LOG_CHECK) $(TILE)/logs/views_$*.log
+
+# equivalence of the placed netlist with the RTL
+equiv-tile: $(TILE)/3_place.v
+	EQUIV_LIBS='$(LIBS_SS)' $(EQUIVALENCE) $(TILE)/equiv attn_tile $(TILE)/3_place.v $(TILE)/synth/hints \
+	  rst_n 0 clk_core -- $(TILE_RTL)
+
+# floorplan and scan targets, on the floorplan and on the placed tile
+check-floorplan-tile: $(TILE)/3_place.def
+	CHECK_STAGE=floorplan CHECK_DEF=$(TILE)/1_floorplan.def \
+	  $(call pnr_stage,flow/tile/check_floorplan.tcl,$(TILE)/logs/check_floorplan.log)
+	CHECK_STAGE=place CHECK_DEF=$(TILE)/3_place.def \
+	  $(call pnr_stage,flow/tile/check_floorplan.tcl,$(TILE)/logs/check_place.log)
+
+# The same check on a copy with stream_out_data[5] moved two tracks north must fail.
+check-floorplan-tile-fault: $(TILE)/3_place.def
+	mkdir -p $(TILE)/fault
+	awk '/^ *- stream_out_data\[5\] / { pin = 1 } \
+	  pin && /(PLACED|FIXED) \(/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 2) += 96; break }; pin = 0 } \
+	  { print }' $< > $(TILE)/fault/moved_pin.def
+	! cmp -s $< $(TILE)/fault/moved_pin.def
+	if CHECK_STAGE=place CHECK_DEF=$(TILE)/fault/moved_pin.def \
+	  $(call pnr_stage,flow/tile/check_floorplan.tcl,$(TILE)/logs/check_fault.log); then \
+	  echo "check_floorplan passed a moved pin"; exit 1; fi
+	grep -q 'stream_out_data\[5\]' $(TILE)/logs/check_fault.log
+
+early-tile: $(TILE)/3_place.def
+	signoff run -j $(THREADS) signoff/attn_tile.toml --early $(TILE)/3_place.def
+
+# ---------------------------------------------------------------- top
+# The top's stages (synth-top, floorplan-top, place-top, ...) are defined by its own fragment, which sets
+# TOP_NETLIST to its synthesized netlist. The early check of the top reads the tile views of every corner.
+-include flow/cluster/cluster.mk
+
+.PHONY: early-top
+early-top: synth-top views-tile
+	signoff run -j $(THREADS) signoff/attn_cluster.toml --early $(TOP_NETLIST)
+
+# ---------------------------------------------------------------- CI
+.PHONY: ci ci-steps bench-tile bench-top
+bench-tile:
+	signoff run -j $(THREADS) signoff/attn_tile.toml --only lock,design,bench,mutants --out build/ci/tile_bench
+bench-top:
+	signoff run -j $(THREADS) signoff/attn_cluster.toml --only lock,design,bench,mutants --out build/ci/cluster_bench
+
+# The model's own checks, and the committed vectors against their generator
+.PHONY: model-check
+model-check:
+	python3 -B -m unittest model.test_model
+	python3 -B model/gen_cases.py --check
+
+# Own checks on what the flow left, after the stages they read
+.PHONY: ci-checks
+ci-checks: place-tile place-top views-tile
+	$(MAKE) check-cellmix-tile check-cellmix-top check-tile-links check-scan-tile check-fourstate check-selftest
+
+# The mutant runs take longest, so the benches go beside the flow.
+ci:
+	$(MAKE) --keep-going -j 3 ci-steps
+
+ci-steps: bench-tile bench-top model-check place-tile equiv-tile early-tile early-top check-floorplan-tile \
+  check-floorplan-tile-fault place-top check-channels-top check-channels-top-fault ci-checks
+
+include checks/checks.mk
