@@ -43,7 +43,7 @@ checks: check-fourstate check-fourstate-netlist check-cellmix-tile check-cellmix
 # four-state reset
 check-fourstate:
 	$(python_check) checks/fourstate.py --sim '$(check_sim)' --work $(CHECKS)/fourstate \
-	  $(CHECK_RTL) $(CHECK_SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv checks/reset_bench.sv
+	  $(CHECK_RTL) $(CHECK_SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv checks/reset_bench.sv
 
 check-fourstate-netlist:
 	$(python_check) checks/fourstate.py --sim '$(check_sim)' --work $(CHECKS)/fourstate_netlist \
@@ -83,7 +83,7 @@ check-fourstate-selftest:
 	  --line "m_result_tlast <= 1'b0;"
 	$(expect_failure) $(CHECK_SELFTEST)/fourstate.log '^fourstate: m_result_tlast is' \
 	  $(python_check) checks/fourstate.py --sim '$(check_sim)' --work $(CHECK_SELFTEST)/fourstate \
-	  $(patsubst rtl/%,$(CHECK_SELFTEST)/rtl/%,$(CHECK_RTL)) $(CHECK_SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv \
+	  $(patsubst rtl/%,$(CHECK_SELFTEST)/rtl/%,$(CHECK_RTL)) $(CHECK_SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv \
 	  checks/reset_bench.sv
 
 check-cellmix-selftest:

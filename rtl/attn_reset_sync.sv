@@ -15,6 +15,19 @@ module attn_reset_sync (
     stage2 <= stage1;
   end
 
-  assign sync_reset_n = test_mode ? async_reset_n : stage2;
+  // Bypass
+  // The bypass is a kit AND-OR cell. Synthesis turned a plain mux into a consensus form in which the raw
+  // reset reached the output whatever test_mode was, so the crossing no longer had a synchronizer's shape.
+  logic functional_mode;
+
+  assign functional_mode = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (async_reset_n),
+    .B1 (functional_mode),
+    .B2 (stage2),
+    .Y  (sync_reset_n)
+  );
 
 endmodule

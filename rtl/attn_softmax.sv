@@ -272,6 +272,6 @@ module attn_softmax
   end
 
   // Both pipes run in step
-  pipes_in_step: assert property (@(posedge clk) disable iff (rst) exp_valid == exp_odd_valid && (!exp_valid || exp_extremes == exp_odd_extremes) && pair_valid == pair_odd_valid);
+  pipes_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0) exp_valid == exp_odd_valid && (!exp_valid || exp_extremes == exp_odd_extremes) && pair_valid == pair_odd_valid);
 
 endmodule

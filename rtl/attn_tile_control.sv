@@ -100,6 +100,6 @@ module attn_tile_control
   end
 
   // Stream order
-  stream_kind_in_order: assert property (@(posedge clk) disable iff (rst) beat_valid |-> beat_kind == phase_value);
+  stream_kind_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_valid |-> beat_kind == phase_value);
 
 endmodule

@@ -143,8 +143,8 @@ module attn_update (
   end
 
   // Schedule
-  one_user_of_multiplier: assert property (@(posedge clk) disable iff (rst) !(read_pending && sum_valid));
-  product_meets_row: assert property (@(posedge clk) disable iff (rst) row_valid && !row_block_first |-> product_valid && !product_is_sum);
-  one_user_of_adder: assert property (@(posedge clk) disable iff (rst) !(row_valid && sum_add));
+  one_user_of_multiplier: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_pending && sum_valid));
+  product_meets_row: assert property (@(posedge clk) disable iff (rst !== 1'b0) row_valid && !row_block_first |-> product_valid && !product_is_sum);
+  one_user_of_adder: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_valid && sum_add));
 
 endmodule

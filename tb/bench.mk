@@ -10,8 +10,8 @@ BENCH_PERIOD_NS := 1
 
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-# Sign-off brings its own clock-gate cell; local runs take the behavioural one.
-BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
+# Sign-off brings its own kit cells; local runs take behavioural ones.
+BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 # One run, as plusargs, or every run that design.json lists
