@@ -57,13 +57,14 @@ TILE_FLOW := flow/tile/settings.tcl flow/tile/libraries.tcl
 TILE_VIEWS := $(TILE)/views
 tile_env = DESIGN=attn_tile FLOW_SDC=$(TILE_SDC) REPORTS=$(TILE)/reports
 
-.PHONY: synth-tile floorplan-tile pdn-tile place-tile views-tile equiv-tile check-floorplan-tile \
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile views-tile equiv-tile check-floorplan-tile \
   check-floorplan-tile-fault early-tile
 
 synth-tile: $(TILE)/synth/attn_tile.v
 floorplan-tile: $(TILE)/1_floorplan.odb
 pdn-tile: $(TILE)/2_pdn.odb
 place-tile: $(TILE)/3_place.odb
+cts-tile: $(TILE)/4_cts.odb
 views-tile: $(TILE_VIEWS)/attn_tile.lef $(TILE_VIEWS)/attn_tile_ss.lib $(TILE_VIEWS)/attn_tile_tt.lib \
   $(TILE_VIEWS)/attn_tile_ff.lib
 
@@ -106,6 +107,17 @@ $(TILE)/3_place.odb: $(TILE)/place.stamp
 	$(PNR_LOG_CHECK) $(TILE)/logs/3_place.log
 
 $(TILE)/3_place.def $(TILE)/3_place.v $(TILE)/1_floorplan.def: $(TILE)/3_place.odb
+
+# clock tree, with timing repaired against it
+$(TILE)/cts.stamp: $(TILE)/3_place.odb flow/tile/cts.tcl flow/tile/reports.tcl $(TILE_FLOW) $(TILE_SDC) FORCE
+	$(call stamp,$(LIBS_SS) $(LIBS_FF) $(DONT_USE))
+
+$(TILE)/4_cts.odb: $(TILE)/cts.stamp
+	$(tile_env) IN_DB=$(TILE)/3_place.odb OUT_DB=$@ OUT_DEF=$(TILE)/4_cts.def \
+	  $(call pnr_stage,flow/tile/cts.tcl,$(TILE)/logs/4_cts.log)
+	$(PNR_LOG_CHECK) $(TILE)/logs/4_cts.log
+
+$(TILE)/4_cts.def: $(TILE)/4_cts.odb
 
 # abstract views for the top, one session for each corner, from the latest stage that is scripted
 TILE_VIEW_DB ?= $(TILE)/3_place.odb
@@ -159,6 +171,15 @@ early-tile: $(TILE)/3_place.def
 .PHONY: early-top
 early-top: synth-top views-tile
 	signoff run -j $(THREADS) signoff/attn_cluster.toml --early $(TOP_NETLIST)
+
+# ---------------------------------------------------------------- pictures
+# Layout pictures for the documents, drawn by OpenROAD from the DEF
+.PHONY: pictures
+pictures: doc/images/attn_tile.png
+
+doc/images/attn_tile.png: $(TILE)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=400 PICTURE_PNG=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(TILE)/logs/picture.log 2>&1
 
 # ---------------------------------------------------------------- CI
 .PHONY: ci ci-steps bench-tile bench-top
