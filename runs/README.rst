@@ -18,7 +18,7 @@ tile's abstract views taken before routing, are estimates.
      - overflow
      - DRC
      - area
-   * - :doc:`tile_first_synthesis`
+   * - ``tile_first_synthesis.rst``
      - tile
      - synthesis, LANES 16 and 8
      - -83 (estimate)
@@ -27,7 +27,7 @@ tile's abstract views taken before routing, are estimates.
      - n/a
      - n/a
      - 24,922 cells, 3,977 um2 (LANES 16)
-   * - :doc:`tile_first_placement`
+   * - ``tile_first_placement.rst``
      - tile
      - placement with scan
      - +10.7
@@ -36,7 +36,7 @@ tile's abstract views taken before routing, are estimates.
      - n/a
      - n/a
      - 26,140 cells, 4,685 um2, 58.6%
-   * - :doc:`top_first_placement`
+   * - ``top_first_placement.rst``
      - top
      - placement, tile views from its placement
      - +27.4 (estimate)
