@@ -73,7 +73,8 @@
       "+test=registers +case=minimal",
       "+test=minimal +case=minimal",
       "+test=gaps +case=short +seed=3",
-      "+test=backpressure +case=specials +seed=5"
+      "+test=backpressure +case=specials +seed=5",
+      "+test=specials +case=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,9 +10,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.attn_model import (  # noqa: E402
-    BLOCK_KEYS, E4M3_MAX, E8M0_NAN, HEAD_DIM, MX_BLOCK, TILES, Block, Group, e4m3_round_saturate,
-    fp32_float, load_beats, mx_scale_code, result_beats, trace_cluster, trace_group,
-    floor_log2)
+    BLOCK_KEYS, E4M3_MAX, E4M3_UNITS, E8M0_NAN, HEAD_DIM, MX_BLOCK, TILES, Block, Group,
+    bf16_divide, bf16_fraction, bf16_round, block_dot, e4m3_round_saturate, e4m3_value, exp2_bf16,
+    fp32_float, fp32_fraction, fp32_greater, fp32_round, fp32_sub, load_beats, mx_scale_code,
+    result_beats, trace_cluster, trace_group, floor_log2)
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES_DIR = REPOSITORY / "tests" / "cases"
@@ -267,11 +268,282 @@ def case_specials(seed):
     return groups, expected
 
 
+# Directed corners
+#
+# Every row of a corner group holds the same query: 256 in dims 0 to 3 and 1.0 in dims 4 to 7
+# of each half, 0 elsewhere, with scales of 1. Eight key elements then give a block result of
+# any FP32 value with up to 24 significant bits, and all eight tiles compute the same row.
+
+SELECT_HALF = [0x78] * 4 + [E4M3_ONE] * 4 + [0] * (MX_BLOCK - 8)
+E4M3_BY_UNITS = {E4M3_UNITS[code]: code for code in range(E4M3_MAX + 1)}
+E4M3_MAGNITUDES = sorted(E4M3_BY_UNITS)
+
+
+def e4m3_terms(units, count):
+    """count E4M3 codes that add up to exactly units * 2^-9, the largest first, zeros after."""
+    sign = 0x80 if units < 0 else 0
+    rest = abs(units)
+    codes = []
+    while rest:
+        width = rest.bit_length()
+        term = rest if width <= 4 else rest >> (width - 4) << (width - 4)
+        term = min(term, E4M3_UNITS[E4M3_MAX])
+        codes.append(sign | E4M3_BY_UNITS[term])
+        rest -= term
+    if len(codes) > count:
+        raise ValueError(f"{units} units need {len(codes)} E4M3 elements, {count} are free")
+    return codes + [0] * (count - len(codes))
+
+
+def set_score(block, key, low, high=0):
+    """Key elements whose block results against the selector query are exactly low and high."""
+    for half, value in enumerate((Fraction(low), Fraction(high))):
+        elements = [0] * MX_BLOCK
+        scale = E8M0_ONE
+        if value:
+            scale = max(136 + floor_log2(abs(value)) - 23, 0)
+            units = value * Fraction(2) ** (136 - scale)
+            if units.denominator != 1 or scale > 254 or abs(units) >= 1 << 24:
+                raise ValueError(f"{value} is not a block result of the selector query")
+            high_units, low_units = divmod(abs(int(units)), 256)
+            sign = -1 if value < 0 else 1
+            elements = (e4m3_terms(sign * high_units, 4) + e4m3_terms(sign * low_units, 4)
+                        + [0] * (MX_BLOCK - 8))
+        if block_dot(SELECT_HALF, elements, E8M0_ONE, scale).result != fp32_round(value):
+            raise AssertionError(f"key {key} dims block {half} does not give {value}")
+        block.keys[key][MX_BLOCK * half:MX_BLOCK * (half + 1)] = elements
+        block.key_scales[key][half] = scale
+
+
+def selector_group(rng, block_count):
+    group = random_group(rng, [1.0] * block_count)
+    group.queries = [SELECT_HALF * 2 for _ in range(TILES)]
+    group.query_scales = [[E8M0_ONE, E8M0_ONE] for _ in range(TILES)]
+    return group
+
+
+def fp32_value(value):
+    return fp32_fraction(fp32_round(value))
+
+
+def lower_score(rng, running_max):
+    return fp32_value(running_max - Fraction(rng.randrange(2048, 24576), 4096))
+
+
+def block_max_group(rng):
+    """Four blocks, the first two scoring below zero and the last two above it.
+
+    In each pair the first block sets the running max and the second block's max
+    lies exactly 2^-9 below it. exp2(-2^-9) still rounds to 1.0, while any score
+    below it falls into the next binade, which halves the scale of the
+    requantized block and saturates its largest element. That block max is a
+    score add whose exact sum is a tie, its parts 24 binades apart, and key 20
+    scores a few units in the last place below it.
+    """
+    group = selector_group(rng, 4)
+    pairs = [(-1 - Fraction(6, 1 << 23), -1 - Fraction(8, 1 << 23)),
+             (1 + Fraction(1, 1 << 20), 1 + Fraction(7, 1 << 23))]
+    for pair, (block_max, later) in enumerate(pairs):
+        first, second = group.blocks[2 * pair:2 * pair + 2]
+        running_max = block_max + Fraction(1, 512)
+        for block in (first, second):
+            for key in range(BLOCK_KEYS):
+                set_score(block, key, lower_score(rng, running_max))
+        set_score(first, 7, running_max)
+        set_score(second, 5, block_max, Fraction(-1, 1 << 24))
+        set_score(second, 20, later)
+
+        # ties and near ties of parts 24 to 27 binades apart, below the max
+        for key, sixty_fourths in zip(range(24, 30), (32, 31, 33, 16, 8, 4)):
+            score = lower_score(rng, running_max)
+            unit = Fraction(2) ** (floor_log2(abs(score)) - 23)
+            set_score(second, key, score, rng.choice((-1, 1)) * unit * Fraction(sixty_fourths, 64))
+
+    set_score(group.blocks[2], 30, Fraction(2) ** -110, 5 * Fraction(2) ** -136)
+    return group
+
+
+def weighted_values(target):
+    """E4M3 values v_0 to v_17 with the sum of v_j * 2^-j exactly equal to target."""
+    codes = []
+    rest = Fraction(target)
+    for key in range(18):
+        wanted = abs(rest) * 2 ** key
+        units = max((units for units in E4M3_MAGNITUDES if Fraction(units, 512) <= wanted), default=0)
+        code = E4M3_BY_UNITS[units] | (0x80 if units and rest < 0 else 0)
+        codes.append(code)
+        rest -= e4m3_value(code) / 2 ** key
+    if rest:
+        raise ValueError(f"{target} is not a weighted sum of 18 E4M3 values")
+    return codes
+
+
+def halving_group(rng, targets):
+    """One block with probabilities 2^-j on keys j = 0 to 17 and 2^-17 again on key 18.
+
+    The running sum is then exactly 2, so every result is its accumulator word
+    halved and rounded to BF16. targets gives the V scale and the exact o_d of
+    the first dims, and the others keep random values.
+    """
+    group = selector_group(rng, 1)
+    block = group.blocks[0]
+    for key in range(BLOCK_KEYS):
+        set_score(block, key, -min(key, 17) if key <= 18 else -20)
+    for dim, (scale, value) in enumerate(targets):
+        block.values[dim][:19] = weighted_values(value) + [0]
+        block.value_scales[dim] = scale
+    return group
+
+
+def low_bit_targets(rotation):
+    """Every word one low bit above a BF16 tie, bit (dim + rotation) % 15 of the word."""
+    targets = []
+    for dim in range(HEAD_DIM):
+        step = dim + rotation
+        sign = -1 if step % 2 else 1
+        targets.append((E8M0_ONE + step % 5 - 2,
+                        sign * (1 + Fraction(1, 256) + Fraction(2) ** (step % 15 - 23))))
+    return targets
+
+
+def tie_targets():
+    """Exact BF16 ties of both parities in dims 0 to 47, BF16 subnormal results in dims 48 to 56."""
+    targets = []
+    for dim in range(48):
+        sign = -1 if dim // 2 % 2 else 1
+        targets.append((E8M0_ONE + dim % 5 - 2,
+                        sign * (1 + Fraction(dim * 37 % 128, 128) + Fraction(1, 256))))
+
+    # multiples of 2^-133, the smallest BF16 subnormal, from a V scale of 2^-127
+    for multiple in (Fraction(5, 2), Fraction(1, 2), Fraction(253, 2), Fraction(3, 2), -Fraction(7, 2),
+                     Fraction(255, 2), Fraction(21, 4), -Fraction(403, 4), Fraction(1, 4)):
+        targets.append((0, multiple / 32))
+    return targets
+
+
+def saturated_query_group(rng):
+    """A random group whose query elements are all 448 or -448, so every lane of every tile sees 448."""
+    group = random_group(rng, [1.0])
+    for row in range(TILES):
+        group.queries[row] = [rng.choice((E4M3_MAX, E4M3_NEG_MAX)) for _ in range(HEAD_DIM)]
+        group.query_scales[row] = [E8M0_ONE - 11, E8M0_ONE - 11]
+    return group
+
+
+def case_corners(seed):
+    """Numeric corners, each checked by check_corners. The fifteen last groups walk a low bit
+    through every accumulator word."""
+    rng = random.Random(seed)
+    groups = [saturated_query_group(rng), block_max_group(rng), halving_group(rng, tie_targets())]
+    groups += [halving_group(rng, low_bit_targets(rotation)) for rotation in range(15)]
+    return groups, [{} for _ in groups]
+
+
+def compare_key(bits):
+    """Unsigned key of an FP32 pattern that orders finite values, as a sign-magnitude compare does."""
+    return bits ^ 0xFFFFFFFF if bits & 0x80000000 else bits | 0x80000000
+
+
+def exp2_exponent(x_bits):
+    return (exp2_bf16(x_bits) >> 7) & 0xFF
+
+
+def is_subnormal(bits):
+    return bits & 0x7F800000 == 0 and bits & 0x7FFFFF != 0
+
+
+def bf16_tie(value):
+    """+1 or -1 when value lies exactly halfway between two BF16 numbers and rounds away from or
+    toward zero, else 0."""
+    tiny = Fraction(1, 1 << 200)
+    above = bf16_fraction(bf16_round(value + tiny))
+    below = bf16_fraction(bf16_round(value - tiny))
+    if above == below:
+        return 0
+    nearest = bf16_fraction(bf16_round(value))
+    return 1 if abs(nearest) > abs(value) else -1
+
+
+def check_corners(groups, traces):
+    """Raise unless every corner that the case is built for occurs in row 0."""
+    found = set()
+    for group, group_traces in zip(groups, traces):
+        if all(code in (E4M3_MAX, E4M3_NEG_MAX) for row in group.queries for code in row):
+            found.add("query elements of 448 in every lane")
+        row = group_traces[0]
+
+        # score adds
+        for block in row.blocks:
+            for parts, score in zip(block.score_parts, block.scores):
+                sign = "negative" if score >> 31 else "positive"
+                if all(parts) and is_subnormal(parts[0]) != is_subnormal(parts[1]):
+                    found.add("score add of a normal and a subnormal part")
+                if not (parts[0] & 0x7FFFFFFF and parts[1] & 0x7FFFFFFF):
+                    continue
+                low, high = (abs(fp32_fraction(part)) for part in parts)
+                apart = abs(floor_log2(low) - floor_log2(high))
+                if 25 <= apart <= 27:
+                    found.add("score add of parts 25 to 27 binades apart")
+                exact = fp32_fraction(parts[0]) + fp32_fraction(parts[1])
+                other = 2 * exact - fp32_fraction(score)
+                tie = other != exact and fp32_value(other) == other
+                if apart != 24 or not tie or block.first or score != block.block_max:
+                    continue
+                other = fp32_round(other)
+                if exp2_exponent(fp32_sub(other, block.m_new)) != exp2_exponent(fp32_sub(score, block.m_new)):
+                    found.add(f"score add tie sets the block scale, {sign}")
+
+            # later scores a few units below the block max
+            if block.first or block.block_max == block.m_new:
+                continue
+            position = block.scores.index(block.block_max)
+            for score in block.scores[position + 1:]:
+                sign = "negative" if score >> 31 else "positive"
+                near = (score ^ block.block_max) >> 4 == 0 and fp32_greater(block.block_max, score)
+                order_by_bit_three = (not compare_key(score) & 8
+                                      and compare_key(score) | 8 > compare_key(block.block_max))
+                lower_binade = exp2_exponent(fp32_sub(score, block.m_new)) != exp2_exponent(
+                    fp32_sub(block.block_max, block.m_new))
+                if near and order_by_bit_three and lower_binade:
+                    found.add(f"later near-equal score below the block max, {sign}")
+
+        # accumulator words and quotients
+        for dim, word in enumerate(row.accumulator):
+            quotient = bf16_divide(word, row.running_sum)
+            for bit in range(15):
+                if word >> bit & 1 and bf16_divide(word & ~(1 << bit), row.running_sum) != quotient:
+                    found.add(f"accumulator word {dim} bit {bit} decides a rounding")
+            exact = fp32_fraction(word) / fp32_fraction(row.running_sum)
+            kind = "subnormal" if 0 < abs(exact) < Fraction(2) ** -126 else "normal"
+            tie = bf16_tie(exact)
+            if tie < 0:
+                found.add(f"{kind} quotient tie rounded toward zero")
+            if kind == "subnormal" and tie == 0 and bf16_fraction(quotient) != exact:
+                found.add("inexact subnormal quotient")
+
+    wanted = ({"query elements of 448 in every lane", "score add of a normal and a subnormal part",
+               "score add of parts 25 to 27 binades apart", "normal quotient tie rounded toward zero",
+               "subnormal quotient tie rounded toward zero", "inexact subnormal quotient"}
+              | {f"accumulator word {dim} bit {bit} decides a rounding"
+                 for dim in range(HEAD_DIM) for bit in range(15)}
+              | {f"{corner}, {sign}" for sign in ("positive", "negative")
+                 for corner in ("score add tie sets the block scale",
+                                "later near-equal score below the block max")})
+    if wanted - found:
+        missing = sorted(wanted - found)
+        raise RuntimeError(f"corners case misses {len(missing)} corners: {', '.join(missing[:6])}")
+
+
 CASES = {
     "minimal": (1, case_minimal),
     "workload": (2, case_workload),
     "short": (3, case_short),
     "specials": (4, case_specials),
+    "corners": (5, case_corners),
+}
+
+CHECKS = {
+    "corners": check_corners,
 }
 
 
@@ -294,6 +566,9 @@ def case_files(name):
             if not any(reason in event for event in group_traces[row].events):
                 raise RuntimeError(f"{name} group {index} row {row}: no event '{reason}' "
                                    f"in {group_traces[row].events[:4]}")
+
+    if name in CHECKS:
+        CHECKS[name](groups, traces)
 
     loads = load_beats(groups)
     expects = result_beats(results)

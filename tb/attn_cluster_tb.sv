@@ -4,7 +4,7 @@
 module attn_cluster_tb;
 
   localparam int MAX_LOAD_BEATS = 8192;
-  localparam int MAX_RESULT_BEATS = 2048;
+  localparam int MAX_RESULT_BEATS = 4096;
   localparam int MAX_GROUPS = 128;
   localparam int GROUP_BEATS = 64;
 
@@ -12,6 +12,12 @@ module attn_cluster_tb;
   // handshake may still complete on the first three rising edges after a reset
   // input falls. From the fourth edge until release the port must be closed.
   localparam int RESET_ENTRY_EDGES = 3;
+
+  // A group loaded alone reaches the gap of its first block about 285 cycles after
+  // its last load beat is taken, and the exp2 pipes of tile 0 are busy from about
+  // 300 to 316 cycles after it. A core reset asserted 300 cycles after that beat
+  // acts inside this window.
+  localparam int GAP_RESET_DELAY = 300;
 
   localparam longint STALL_LIMIT = 6000;
   localparam longint CYCLE_LIMIT = 150000;
@@ -724,6 +730,18 @@ module attn_cluster_tb;
     core_reset_release();
     apb_poll(STATUS_ADDR, 32'h1, 32'h0, "STATUS.CORE_RESET after release");
     wait (held_beat_taken);
+    wait_results(result_count);
+    check_settled(group_count);
+
+    // Core reset in the gap of the first group's first block, loaded alone
+    start_case();
+    load_end = group_count > 1 ? group_first_beat[1] : load_count;
+    wait (load_next == load_end);
+    core_cycles(GAP_RESET_DELAY);
+    core_reset_assert();
+    core_cycles(100);
+    load_end = load_count;
+    core_reset_release();
     wait_results(result_count);
     check_settled(group_count);
   endtask
