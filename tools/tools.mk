@@ -13,7 +13,7 @@ pnr_stage = $(PNR) -log $(2) $(1)
 EQUIVALENCE = tclsh tools/equiv.tcl
 
 # simulation
-SIMULATE = poppy sim
+SIMULATE = poppy sim --threads 2 --build-threads 4
 
 # A stage log fails on a constraint that matched nothing, or on an error.
 PNR_LOG_CHECK = tclsh tools/check_log.tcl
