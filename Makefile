@@ -16,6 +16,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT_FLAVORS := R L
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SC_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 corner_libs = $(foreach vt,$(VT_FLAVORS), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
@@ -31,6 +32,10 @@ CLOCK_GATE := ICGx1_ASAP7_75t_R
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHLx* DLLx* \
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQN*_L DFFLQN*_L
 export PLATFORM_DIR TECH_LEF SC_LEFS LIBS_SS LIBS_TT LIBS_FF DONT_USE
+
+# open tools for the GDS and the congestion map
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init
 
 # stamp(settings): changes only when the content of the prerequisites, or the settings, change
 define stamp
@@ -55,9 +60,11 @@ TILE_RTL ?= $(or $(call rtl_files,designs/attn_tile.json),rtl/attn_pkg.sv rtl/at
 TILE_RTL_INPUTS := $(TILE_RTL) $(or $(wildcard designs/attn_tile.json),$(wildcard rtl/*.sv))
 TILE_FLOW := flow/tile/settings.tcl flow/tile/libraries.tcl
 TILE_VIEWS := $(TILE)/views
+TILE_FINAL := $(TILE)/final
 tile_env = DESIGN=attn_tile FLOW_SDC=$(TILE_SDC) REPORTS=$(TILE)/reports
 
-.PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile views-tile equiv-tile check-floorplan-tile \
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile \
+  final-tile congestion-tile views-tile equiv-tile check-floorplan-tile \
   check-floorplan-tile-fault early-tile
 
 synth-tile: $(TILE)/synth/attn_tile.v
@@ -65,6 +72,10 @@ floorplan-tile: $(TILE)/1_floorplan.odb
 pdn-tile: $(TILE)/2_pdn.odb
 place-tile: $(TILE)/3_place.odb
 cts-tile: $(TILE)/4_cts.odb
+grt-tile: $(TILE)/5_1_grt.odb
+route-tile: $(TILE)/5_2_route.odb
+final-tile: $(TILE_FINAL)/attn_tile.odb $(TILE_FINAL)/attn_tile.gds
+congestion-tile: $(TILE)/pictures/5_1_grt_congestion.png
 views-tile: $(TILE_VIEWS)/attn_tile.lef $(TILE_VIEWS)/attn_tile_ss.lib $(TILE_VIEWS)/attn_tile_tt.lib \
   $(TILE_VIEWS)/attn_tile_ff.lib
 
@@ -119,8 +130,55 @@ $(TILE)/4_cts.odb: $(TILE)/cts.stamp
 
 $(TILE)/4_cts.def: $(TILE)/4_cts.odb
 
-# abstract views for the top, one session for each corner, from the latest stage that is scripted
-TILE_VIEW_DB ?= $(TILE)/3_place.odb
+# global route, with timing repaired on the routes
+$(TILE)/grt.stamp: $(TILE)/4_cts.odb flow/tile/global_route.tcl flow/tile/reports.tcl $(TILE_FLOW) $(TILE_SDC) \
+  FORCE
+	$(call stamp,$(LIBS_SS) $(LIBS_FF) $(DONT_USE))
+
+$(TILE)/5_1_grt.odb: $(TILE)/grt.stamp
+	$(tile_env) IN_DB=$(TILE)/4_cts.odb OUT_DB=$@ OUT_DEF=$(TILE)/5_1_grt.def \
+	  $(call pnr_stage,flow/tile/global_route.tcl,$(TILE)/logs/5_1_grt.log)
+	$(PNR_LOG_CHECK) $(TILE)/logs/5_1_grt.log
+
+$(TILE)/5_1_grt.def: $(TILE)/5_1_grt.odb
+
+# detailed route and fill
+$(TILE)/route.stamp: $(TILE)/5_1_grt.odb flow/tile/route.tcl flow/tile/reports.tcl $(TILE_FLOW) $(TILE_SDC) FORCE
+	$(call stamp,$(LIBS_SS) $(LIBS_FF))
+
+$(TILE)/5_2_route.odb: $(TILE)/route.stamp
+	$(tile_env) IN_DB=$(TILE)/5_1_grt.odb OUT_DB=$@ OUT_DEF=$(TILE)/5_2_route.def \
+	  $(call pnr_stage,flow/tile/route.tcl,$(TILE)/logs/5_2_route.log)
+	$(PNR_LOG_CHECK) $(TILE)/logs/5_2_route.log
+
+$(TILE)/5_2_route.def: $(TILE)/5_2_route.odb
+
+# hand-off files, and the GDS with the kit's cell layouts
+$(TILE)/finish.stamp: $(TILE)/5_2_route.odb flow/tile/finish.tcl $(TILE_FLOW) $(TILE_SDC) FORCE
+	$(call stamp,$(LIBS_SS))
+
+$(TILE_FINAL)/attn_tile.odb: $(TILE)/finish.stamp
+	$(tile_env) IN_DB=$(TILE)/5_2_route.odb FINAL=$(TILE_FINAL) \
+	  $(call pnr_stage,flow/tile/finish.tcl,$(TILE)/logs/6_finish.log)
+	$(PNR_LOG_CHECK) $(TILE)/logs/6_finish.log
+
+$(TILE_FINAL)/attn_tile.def $(TILE_FINAL)/attn_tile.v $(TILE_FINAL)/attn_tile.spef $(TILE_FINAL)/attn_tile.sdc: \
+  $(TILE_FINAL)/attn_tile.odb
+
+$(TILE_FINAL)/attn_tile.gds: $(TILE_FINAL)/attn_tile.def flow/tile/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/tile/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top attn_tile \
+	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS)) $(addprefix --gds ,$(SC_GDS)) --out $@.part > $(TILE)/logs/6_gds.log 2>&1 \
+	  || { tail -5 $(TILE)/logs/6_gds.log; exit 1; }
+	mv -f $@.part $@
+
+# congestion map of the global route, to look at before the detailed route
+$(TILE)/pictures/5_1_grt_congestion.png: $(TILE)/5_1_grt.def flow/tile/congestion.tcl flow/tile/settings.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_OUT=$(abspath $@) $(PICTURE) flow/tile/congestion.tcl \
+	  > $(TILE)/logs/congestion_picture.log 2>&1 || { tail -5 $(TILE)/logs/congestion_picture.log; exit 1; }
+
+# abstract views for the top, one session for each corner, from the routed tile
+TILE_VIEW_DB ?= $(TILE_FINAL)/attn_tile.odb
 
 $(TILE)/views.stamp: $(TILE_VIEW_DB) flow/tile/views.tcl $(TILE_FLOW) $(TILE_SDC) FORCE
 	$(call stamp,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
@@ -177,16 +235,16 @@ early-top: synth-top views-tile
 .PHONY: pictures
 pictures: doc/images/attn_tile.png
 
-doc/images/attn_tile.png: $(TILE)/3_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=400 PICTURE_PNG=$@ \
+doc/images/attn_tile.png: $(TILE_FINAL)/attn_tile.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=600 PICTURE_PNG=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(TILE)/logs/picture.log 2>&1
 
 # ---------------------------------------------------------------- CI
 .PHONY: ci ci-steps bench-tile bench-top
 bench-tile:
-	signoff run -j $(THREADS) signoff/attn_tile.toml --only lock,design,bench,mutants --out build/ci/tile_bench
+	signoff run -j $(THREADS) signoff/attn_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_bench
 bench-top:
-	signoff run -j $(THREADS) signoff/attn_cluster.toml --only lock,design,bench,mutants --out build/ci/cluster_bench
+	signoff run -j $(THREADS) signoff/attn_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/cluster_bench
 
 # The model's own checks, and the committed vectors against their generator
 .PHONY: model-check
@@ -207,3 +265,4 @@ ci-steps: bench-tile bench-top model-check place-tile equiv-tile early-tile earl
   check-floorplan-tile-fault place-top check-channels-top check-channels-top-fault ci-checks
 
 include checks/checks.mk
+include checks/flat/flat.mk

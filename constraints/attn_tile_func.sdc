@@ -35,3 +35,8 @@ set_input_delay {*}$outside -max 700 $inputs
 set_input_delay {*}$outside -min -30 $inputs
 set_output_delay {*}$outside -max 700 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# tile identity
+# tile_id is tied at the top and never changes while the clock runs, so no path from it is timed. Its
+# worst path ends on a clock gate of the Q store, whose clock arrives about 90 ps before the registers'.
+set_false_path -from [get_ports {tile_id[*]}]

@@ -33,6 +33,12 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 30
 
+# tile_id is tied to a constant at the top, so the SDC times no path from it.
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "tied to the tile's index at the top and never changes while clk_core runs"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -17,6 +17,13 @@ global_placement -skip_io -density $place_density
 scan::stitch_chains
 global_connect
 
+# port buffers
+# Each port that switches meets one buffer, so the top sees a single cell at every pin. buffer_ports
+# leaves out scan_en, which this mode holds constant, so its buffer is put in by name.
+buffer_ports -inputs -outputs
+insert_buffer -net [get_name [get_nets -of_objects [get_ports scan_en]]] -buffer_cell BUFx4_ASAP7_75t_R \
+  -buffer_name scan_en_port -net_name scan_en_buffered
+
 # global placement
 global_placement -incremental -timing_driven -density $place_density
 

@@ -132,11 +132,14 @@ proc scan::stitch_chains {} {
 
     set scan_in [lindex $inputs $chain]
     set scan_out [string map {scan_in scan_out} $scan_in]
-    set net [scan::net_of [$block findBTerm $scan_in] $block ${scan_in}_chain]
+    # New objects are named by chain number, since a bracket in an instance name reads as a bus bit in
+    # the DEF, and the extracted parasitics then miss its pins.
+    set net [scan::net_of [$block findBTerm $scan_in] $block scan_in_chain_$chain]
+    set stage 0
     foreach item $order {
       set flop [lindex $item 2]
       [$flop findITerm SI] connect $net
-      set net [scan::net_of [$flop findITerm QN] $block [$flop getName]_scan]
+      set net [scan::net_of [$flop findITerm QN] $block scan_chain_${chain}_[incr stage]]
     }
 
     # A buffer keeps the output port's load off the last flop's functional net.
@@ -144,9 +147,9 @@ proc scan::stitch_chains {} {
     set old [$port getNet]
     $port disconnect
     if {$old ne "NULL"} { scan::prune $old }
-    set out_net [odb::dbNet_create $block ${scan_out}_chain]
+    set out_net [odb::dbNet_create $block scan_out_chain_$chain]
     $port connect $out_net
-    set out_buffer [odb::dbInst_create $block $buffer ${scan_out}_buffer]
+    set out_buffer [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
     [$out_buffer findITerm A] connect $net
     [$out_buffer findITerm Y] connect $out_net
     puts "scan: chain $chain from $scan_in to $scan_out, [llength $order] flops"

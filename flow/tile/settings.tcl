@@ -19,7 +19,31 @@ set strap_layer M5
 # placement
 set place_density 0.68
 
+# clock tree
+# LVT buffers gave the shortest tree of the settings tried, about 225 ps at SS against the plan's 180.
+# The builder's skew limit includes its own reserve for routing, so 25 ps leaves 10 ps of the 35 ps
+# budget for the routed wires.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set clock_wire_layer M5
+# Hold is repaired at SS and FF to 15 ps on estimated wires. Flat timing at the top reads hold inside a
+# tile 4 to 6 ps worse than the tile alone. A margin of 25 ps doubled the hold buffers to 9.4% of the
+# cell area, over the 8% target.
+set timing_corners {ss ff}
+set hold_margin 15
+set hold_area_limit 8.0
+
 # routing
 # M1 carries only the cells' pins and the rails, so signal routes start on M2.
 set min_routing_layer M2
 set max_routing_layer M5
+# The congestion map of the first global route shows horizontal crowding over the accumulator, where
+# M2 and M4 overflowed and M3 and M5 stayed under 35% in use. The horizontal layers therefore keep a
+# smaller reserve for the detailed route than the vertical ones.
+set layer_adjustments {M2 0.10 M3 0.25 M4 0.0 M5 0.25}
+# Setup reads 20 to 45 ps worse on global routes than after the detailed route, so a miss of up to 30 ps
+# there still lets the detailed route start.
+set route_setup_limit -30
+# Each threshold voltage has its own implant, so each gets its own fillers.
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

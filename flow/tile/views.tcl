@@ -1,4 +1,4 @@
-# Abstract views of the placed tile for the top: the LEF, or the Liberty of one corner
+# Abstract views of the routed tile for the top: the LEF, or the Liberty of one corner
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 
@@ -21,8 +21,10 @@ foreach line [split [read $in] \n] {
 }
 close $in
 close $out
+
+# The port budgets count from the built tree, so the SDC is read as after the tree.
+set ::clock_tree_built 1
 read_sdc $constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 
 write_timing_model -library_name attn_tile_$corner -cell_name attn_tile $::env(OUT_VIEW)

@@ -1,0 +1,58 @@
+# Tile clock tree, timing repair against the tree, and legal placement
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/reports.tcl
+
+read_db $::env(IN_DB)
+set corners $timing_corners
+source $flow_dir/libraries.tcl
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# clock wires
+# The platform estimates clock wires at 51 ohm/um, while the tree's long wires go on M5 at 19 ohm/um.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# tree
+# The leaf clock gates from synthesis (the accumulator's 64 word gates among them) stay as they are,
+# and the builder balances their branches against the free registers.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -apply_ndr root_only
+report_cts -out_file $reports/cts.rpt
+
+# port budgets after the tree
+# The SDC counts the port budgets from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+puts "after the tree"
+report_clock_tree $corners
+report_corner_slack $corners
+
+# timing repair
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+puts "after repair"
+report_clock_tree $corners
+report_corner_slack $corners
+report_cell_mix
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/cts_hold.rpt
+set problems [check_scan_enable_tree 32]
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+
+if {[llength $problems]} {
+  foreach problem $problems { puts "cts: $problem" }
+  exit 1
+}

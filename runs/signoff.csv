@@ -1,0 +1,19 @@
+name,figure,value
+attn_tile,bench_block_cycles,308
+attn_tile,bench_idle_end_ns,7026.5
+attn_tile,bench_idle_start_ns,5026.5
+attn_tile,bench_lanes,16
+attn_tile,bench_load_end_ns,4826.5
+attn_tile,bench_load_start_ns,2978.5
+attn_tile,cell_area_um2,5108.48
+attn_tile,core_area_um2,7842.87
+attn_tile,die_area_um2,8230.12
+attn_tile,excepted_endpoints,661
+attn_tile,exceptions,3
+attn_tile,hold_slack_ns,0.006679
+attn_tile,period_ns,1
+attn_tile,power_mw,4.7732
+attn_tile,setup_slack_ns,0.007357
+attn_tile,synth_cells,26153
+attn_tile,timed_endpoints,29006
+attn_tile,wire_length_um,167772
