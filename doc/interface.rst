@@ -11,37 +11,37 @@ and registers. How the results are computed is in :doc:`numerics`.
 Ports
 -----
 
-================== ===== ====== ==========================================================================
-port               dir   width  description
-================== ===== ====== ==========================================================================
-``clk_core``       in    1      core clock, 1.0 GHz
-``core_rst_n``     in    1      core reset, asynchronous, active low
-``pclk``           in    1      APB clock, 100 MHz, asynchronous to ``clk_core``
-``presetn``        in    1      APB reset, asynchronous, active low
-``s_load_tvalid``  in    1      load beat valid
-``s_load_tready``  out   1      load beat accepted, from a flop
-``s_load_tdata``   in    256    load beat, byte *i* in bits 8i+7 to 8i
-``s_load_tuser``   in    5      bits 2:0 kind, bit 3 group start, bit 4 group end
-``s_load_tlast``   in    1      last beat of a block
-``m_result_tvalid`` out  1      result beat valid, from a flop
-``m_result_tready`` in   1      result beat accepted
-``m_result_tdata`` out   128    eight BF16 results, from flops
-``m_result_tlast`` out   1      last beat of a group, from a flop
-``apb_psel``       in    1      APB select
-``apb_penable``    in    1      APB enable
-``apb_pwrite``     in    1      APB write
-``apb_paddr``      in    12     APB byte address
-``apb_pwdata``     in    32     APB write data
-``apb_pstrb``      in    4      APB byte strobes
-``apb_pprot``      in    3      ignored
-``apb_prdata``     out   32     APB read data, from flops
-``apb_pready``     out   1      APB ready, from a flop
-``apb_pslverr``    out   1      APB slave error, from a flop
-``test_mode``      in    1      bypasses both reset synchronizers, 0 in functional use
-``scan_en``        in    1      scan shift, also the test enable of every clock gate
-``scan_in``        in    35     scan chain inputs
-``scan_out``       out   35     scan chain outputs
-================== ===== ====== ==========================================================================
+=================== === ===== ======================================================
+port                dir width description
+=================== === ===== ======================================================
+``clk_core``        in  1     core clock, 1.0 GHz
+``core_rst_n``      in  1     core reset, asynchronous, active low
+``pclk``            in  1     APB clock, 100 MHz, asynchronous to ``clk_core``
+``presetn``         in  1     APB reset, asynchronous, active low
+``s_load_tvalid``   in  1     load beat valid
+``s_load_tready``   out 1     load beat accepted, from a flop
+``s_load_tdata``    in  256   load beat, byte *i* in bits 8i+7 to 8i
+``s_load_tuser``    in  5     bits 2:0 kind, bit 3 group start, bit 4 group end
+``s_load_tlast``    in  1     last beat of a block
+``m_result_tvalid`` out 1     result beat valid, from a flop
+``m_result_tready`` in  1     result beat accepted
+``m_result_tdata``  out 128   eight BF16 results, from flops
+``m_result_tlast``  out 1     last beat of a group, from a flop
+``apb_psel``        in  1     APB select
+``apb_penable``     in  1     APB enable
+``apb_pwrite``      in  1     APB write
+``apb_paddr``       in  12    APB byte address
+``apb_pwdata``      in  32    APB write data
+``apb_pstrb``       in  4     APB byte strobes
+``apb_pprot``       in  3     ignored
+``apb_prdata``      out 32    APB read data, from flops
+``apb_pready``      out 1     APB ready, from a flop
+``apb_pslverr``     out 1     APB slave error, from a flop
+``test_mode``       in  1     bypasses both reset synchronizers, 0 in functional use
+``scan_en``         in  1     scan shift, also the test enable of every clock gate
+``scan_in``         in  35    scan chain inputs
+``scan_out``        out 35    scan chain outputs
+=================== === ===== ======================================================
 
 Scan chain *k* of tile *t* is on ``scan_in[4t+k]`` and ``scan_out[4t+k]``. Chains 32 and 33 are the
 top's ``clk_core`` chains and chain 34 its ``pclk`` chain. The chains are stitched after placement,

@@ -17,12 +17,12 @@ the floorplan, power grid and clock tree in :doc:`floorplan`. The Python referen
 Levels and names
 ----------------
 
-========== ================ =============================================== =========================
-level      module           instances                                       placed as
-========== ================ =============================================== =========================
-tile       ``attn_tile``    ``u_tile0`` to ``u_tile7``, ``tile_id`` 0 to 7 hardened partition
-top        ``attn_cluster`` one                                             the cluster, tiles as macros
-========== ================ =============================================== =========================
+===== ================ ============================================== ============================
+level module           instances                                      placed as
+===== ================ ============================================== ============================
+tile  ``attn_tile``    ``u_tile0`` to ``u_tile7``, ``tile_id`` 0 to 7 hardened partition
+top   ``attn_cluster`` one                                            the cluster, tiles as macros
+===== ================ ============================================== ============================
 
 ========== ===============================================================================
 kind       names
@@ -82,18 +82,22 @@ Key beats of a group's first block carry the ``first`` flag and value beats of i
 ``last`` flag. The sequencer may pause only between blocks. The gap is exactly 52 cycles, because
 it is the tile's budget from the last key beat to the requantized probabilities:
 
-=================================================================== ======= ===========
-step                                                                cycles  done by
-=================================================================== ======= ===========
-feedthrough register                                                1       1
-dot unit (decode, multiply, align, tree, accumulate, normalize, round) 8     9
-score add                                                           3       12
-running max and block max                                           1       13
-exp2 of block max and old max, one on each pipe                     1       14
-32 exp2 issues on two pipes                                         16      30
-exp2 pipe and requantizer                                           8       38
-margin                                                              14      52
-=================================================================== ======= ===========
+====================================================================== ====== =======
+step                                                                   cycles done by
+====================================================================== ====== =======
+feedthrough register                                                   1      1
+dot unit (decode, multiply, align, tree, accumulate, normalize, round) 8      9
+score add                                                              3      12
+running max and block max                                              1      13
+exp2 of block max and old max, one on each pipe                        1      14
+32 exp2 issues on two pipes                                            16     30
+exp2 pipe and requantizer                                              8      38
+margin                                                                 14     52
+====================================================================== ====== =======
+
+The table is the plan's count. In the RTL the probabilities are complete 40 cycles after the last key
+beat: with the gap cut to 39 cycles in a trial simulation, the tile's readiness assertion fired, and at
+40 it held. That leaves 12 cycles of margin.
 
 One exp2 pipe would need 34 issue cycles and finish after 52, so the tile has two.
 
