@@ -266,3 +266,41 @@ ci-steps: bench-tile bench-top model-check place-tile equiv-tile early-tile earl
 
 include checks/checks.mk
 include checks/flat/flat.mk
+
+# ---------------------------------------------------------------- sign-off and hand-off
+# Every level from the RTL to GDS, the sign-off command at each level, then the project's own checks on
+# the final files. The tile runs first, since the top's levels check reads the tile's run. A level that
+# fails does not stop the others, and make still ends in failure.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-levels signoff-tile signoff-top signoff-checks handoff
+signoff:
+	$(MAKE) --keep-going signoff-levels signoff-checks
+
+signoff-levels: signoff-top
+
+signoff-tile: final-tile views-tile
+	signoff run -j $(THREADS) signoff/attn_tile.toml --out $(SIGNOFF_OUT)/attn_tile
+
+signoff-top: signoff-tile gds-top
+	signoff run -j $(THREADS) signoff/attn_cluster.toml --out $(SIGNOFF_OUT)/attn_cluster
+
+signoff-checks: signoff-levels
+	$(MAKE) --keep-going checks check-scan-top check-selftest \
+	  CHECK_TILE_NETLIST=$(TILE_FINAL)/attn_tile.v CHECK_TILE_DEF=$(TILE_FINAL)/attn_tile.def \
+	  CHECK_TOP_NETLIST=$(TOP)/final/attn_cluster.v CHECK_TOP_DEF=$(TOP)/final/attn_cluster.def
+	$(MAKE) --keep-going check-flat check-flat-selftest FLAT_STAGE=final
+
+# The views that chip integration takes: the top's GDS, netlist, parasitics and constraints, and the
+# tile's abstract, timing views, netlist and parasitics for flat timing.
+HANDOFF := build/handoff
+HANDOFF_FILES := $(TOP)/final/attn_cluster.gds $(TOP)/final/attn_cluster.v $(TOP)/final/attn_cluster.spef \
+  $(TOP)/final/attn_cluster.sdc $(TILE_VIEWS)/attn_tile.lef $(TILE_VIEWS)/attn_tile_ss.lib \
+  $(TILE_VIEWS)/attn_tile_tt.lib $(TILE_VIEWS)/attn_tile_ff.lib $(TILE_FINAL)/attn_tile.gds \
+  $(TILE_FINAL)/attn_tile.v $(TILE_FINAL)/attn_tile.spef constraints/attn_cluster_func.sdc \
+  constraints/attn_cluster_shift.sdc constraints/attn_tile_func.sdc constraints/attn_tile_shift.sdc
+
+handoff: $(HANDOFF_FILES)
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
