@@ -73,9 +73,11 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[34]}]
 
 # scan ports
 # scan_en holds every scan mux on its functional input in this mode, so nothing that enters at scan_in
-# is captured. The tile chains run from the west edge to tiles up to 400 um away, and the shift mode
-# times these paths at its own period.
+# is captured, and what leaves at scan_out is the last flop of a chain, which the tester reads only
+# while shifting. The tile chains run between the west edge and tiles up to 460 um away, and the
+# shift mode times these paths at its own period.
 set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # crossings between pclk and clk_core
 # Every path between the two clocks is a handshake or a synchronizer, which the crossing check proves.

@@ -20,22 +20,20 @@ tile's inputs, the chain folds in the east margin from ``u_tile3`` down to ``u_t
 
 Every size below is derived by the floorplan script from the LEF views of the tile and the SRAMs and
 from the synthesized netlist, so a new tile outline moves the whole plan. The figures come from the
-top's floorplan and placement runs (``make place-top``) on the first synthesized top netlist. The
-tile's outline and pins in those runs were taken from its placement database, not from its released
-views, and the SRAM views are typical only, so the die, channel and timing figures are estimates
-until the tile's views are released.
+top's first routed run (run record ``top_first_route``), which read the tile's views from its routed
+database. The SRAM views are typical only, so the timing figures that touch them are estimates.
 
 Tile outline
 ------------
 
-The tile is square and sized at 58% utilization from its first synthesized scan netlist. Its
-floorplan stage (``make floorplan-tile``) reported 3,949.7 um2 of cells and 490.8 um2 more for the
-scan flops, 4,440.5 um2 in all. The side is then sqrt(4,440.5 / 0.58) = 87.50 um, rounded to the
-nearest step of 2.16 um, which every row (0.27 um), site (0.054 um) and M3 to M5 track pitch divides.
-That gives 88.56 um (41 steps) and 56.6% utilization, against the plan's estimate of 90 um.
+The tile is square and sized at 58% utilization from its synthesized scan netlist. Its floorplan
+stage (``make floorplan-tile``) reported 4,062.9 um2 of cells and 504.6 um2 more for the scan flops,
+4,567.5 um2 in all. The core side is then sqrt(4,567.5 / 0.58) = 88.74 um, taken in steps of 2.16 um,
+which every row (0.27 um), site (0.054 um) and M3 to M5 track pitch divides. That gives an 88.56 um
+core in a 90.72 um die, against the plan's estimate of 90 um.
 
 Stream and drain pins are on M4, inputs on the west edge and outputs on the east edge at identical
-offsets. ``clk_core`` is at the middle of the west edge (44.268 um), the other control pins and the
+offsets. ``clk_core`` is at the middle of the west edge (45.36 um), the other control pins and the
 scan pins are on the west edge around it, and the supply pins are the tile's M5 straps, one VDD and
 VSS pair every 2.976 um.
 
@@ -44,24 +42,24 @@ Die
 
 Macros are placed on a grid that keeps their pins on the top's tracks: 0.432 um in x (sites of
 0.054 um and M5 tracks of 0.048 um) and 2.16 um in y (rows of 0.27 um and M4 tracks of 0.048 um).
-Since 88.56 um is a multiple of 0.048 um, the mirrored tiles stay on track as well. The channels and
+Since 90.72 um is a multiple of 0.048 um, the mirrored tiles stay on track as well. The channels and
 the east margin are the largest grid multiples that keep them at most 10 um.
 
 ================================ ============================================== ==========
 quantity                         derivation                                     value (um)
 ================================ ============================================== ==========
-tile pitch along a row           largest multiple of 0.432 up to 88.56 + 10     98.496
-channel between tiles            98.496 - 88.56                                 9.936
-row pitch                        largest multiple of 2.16 up to 88.56 + 10      97.200
-channel between the rows         97.2 - 88.56                                   8.640
-column width                     see below                                      63.072
-east edge of tiles 3 and 4       63.072 + 3 x 98.496 + 88.56                    447.120
-die width                        largest multiple of 0.054 up to 447.12 + 10    457.110
-east margin                      457.11 - 447.12                                9.990
-die height                       97.2 + 88.56                                   185.760
+tile pitch along a row           largest multiple of 0.432 up to 90.72 + 10     100.656
+channel between tiles            100.656 - 90.72                                9.936
+row pitch                        largest multiple of 2.16 up to 90.72 + 10      99.360
+channel between the rows         99.36 - 90.72                                  8.640
+column width                     see below                                      60.480
+east edge of tiles 3 and 4       60.48 + 3 x 100.656 + 90.72                    453.168
+die width                        largest multiple of 0.054 up to 453.168 + 10   463.158
+east margin                      463.158 - 453.168                              9.990
+die height                       99.36 + 90.72                                  190.080
 ================================ ============================================== ==========
 
-The die is 457.11 x 185.76 um (84,913 um2), against the plan's estimate of 477 x 191 um. The tiles
+The die is 463.158 x 190.080 um (88,037 um2), against the plan's estimate of 477 x 191 um. The tiles
 of row 1 sit on the south edge of the die and those of row 0 on its north edge. ``check_channels``
 measures the placed DEF and fails above 10 um. On the run above it read 9.936 um for all six channels
 in the rows, 8.640 um between the rows and 9.990 um for the east margin.
@@ -75,30 +73,31 @@ its pins face east, the logic channel of the pair, the east SRAM facing west, a 
 is the north pair and buffer B the south pair. Q staging sits at the top of the north stack and the
 scales of buffer A below it, so both feed the sequencer beside the stream pins of ``u_tile0``. The
 results SRAM sits at the bottom of the south stack beside the drain pins of ``u_tile7``, with the
-scales of buffer B above it. Every SRAM is upright, and a halo of 1.08 um (20 sites, 4 rows) keeps
-cells away from every SRAM and tile.
+scales of buffer B above it. The two SRAMs of a stack stand one grid step (2.16 um) apart, because
+the first route found no room for a wire to a pin at their facing ends while they touched. Every SRAM
+is upright, and a halo of 1.08 um (20 sites, 4 rows) keeps cells away from every SRAM and tile.
 
 =============================== ================ ======= ============ ============
 instance                        macro            orient  x (um)       y (um)
 =============================== ================ ======= ============ ============
-``u_buffer_a.u_low.u_macro``    fakeram_256x128  MY      6.480        99.360
-``u_buffer_a.u_high.u_macro``   fakeram_256x128  R0      29.808       99.360
-``u_query.u_staging.u_macro``   fakeram7_256x32  MY      47.952       141.360
-``u_buffer_a.u_scale.u_macro``  fakeram7_256x32  MY      47.952       99.360
-``u_buffer_b.u_low.u_macro``    fakeram_256x128  MY      6.480        2.160
-``u_buffer_b.u_high.u_macro``   fakeram_256x128  R0      29.808       2.160
-``u_buffer_b.u_scale.u_macro``  fakeram7_256x32  MY      47.952       44.160
-``u_result.u_results.u_macro``  fakeram7_256x32  MY      47.952       2.160
+``u_buffer_a.u_low.u_macro``    fakeram_256x128  MY      5.616        103.680
+``u_buffer_a.u_high.u_macro``   fakeram_256x128  R0      28.080       103.680
+``u_query.u_staging.u_macro``   fakeram7_256x32  MY      46.224       145.680
+``u_buffer_a.u_scale.u_macro``  fakeram7_256x32  MY      46.224       101.520
+``u_buffer_b.u_low.u_macro``    fakeram_256x128  MY      5.616        2.160
+``u_buffer_b.u_high.u_macro``   fakeram_256x128  R0      28.080       2.160
+``u_buffer_b.u_scale.u_macro``  fakeram7_256x32  MY      46.224       46.320
+``u_result.u_results.u_macro``  fakeram7_256x32  MY      46.224       2.160
 =============================== ================ ======= ============ ============
 
 The three logic strips (port strip, pair channel, sequencer strip) share one width. The script takes
 the least multiple of 0.432 um, starting from room for 3 um of rows between two halos, at which the
 top's cells, counted with scan flops in place of plain ones, fill at most 40% of the free area of the
-column. The first top netlist has 5,921 cells and 1,261.9 um2 with scan flops, which gives strips of
-6.48 um and a column of 63.072 um (37.2% of an estimated 3,391.5 um2). After placement the column holds
-1,293 um2 of cells in 2,893 um2 of rows (44.7%), because taps and the many short row ends take the
-rest. The plan's estimate of 11,000 cells for the top, at the same area per cell, would widen the strips to
-about 11 um.
+column. The top netlist has 5,992 cells and 1,241.9 um2 with scan flops, which gives strips of
+5.616 um and a column of 60.480 um (39.2% of an estimated 3,166.6 um2). After placement the column holds
+1,510 um2 of cells in 2,640 um2 of rows (57.2%), because taps and the many short row ends take the
+rest, and port buffers and repair add cells. The plan's estimate of 11,000 cells for the top, at the
+same area per cell, would widen the strips to about 11 um.
 
 Channels, fold and taps
 -----------------------
@@ -106,7 +105,7 @@ Channels, fold and taps
 Each link between neighbours in a row runs straight across its 9.936 um channel on M4, since the
 pins face each other on the same tracks. The fold joins the east pins of ``u_tile3`` to the east pins
 of ``u_tile4`` (its inputs, mirrored), so each of the 305 stream and drain links drops exactly one row
-pitch, 97.2 um, plus two short M4 stubs in the east margin, about 107 um in all. The drops run side by
+pitch, 99.36 um, plus two short M4 stubs in the east margin, about 109 um in all. The drops run side by
 side and need one vertical track each. The 9.99 um margin gives 277 M3 tracks and 208 M5 tracks, less
 the M5 power straps, so M3 and M5 together carry the fold.
 
@@ -117,11 +116,11 @@ are placed in the channels are the eight root clock gates, one beside each tile'
 14 tie cells that hold ``tile_id`` and the drain input of ``u_tile0``. Each tile gets its own tie high
 and tie low where it needs them, beside the pins they hold. The later clock tree adds its buffers there.
 
-The row pieces in the channels are 7.8 um long between the halos, and 4,576 of the 4,624 row pieces
+The row pieces in the channels are 7.8 um long between the halos, and 4,656 of the 4,720 row pieces
 of the die are under 14 um. The tap command also places a tap cell at each end of every row piece, so
 every piece gets taps even where it places none in between. The floorplan script then checks every
 row that can hold a cell and puts a tap in the middle of any row without one. In this run it found
-none to add, and the die has 9,512 tap cells.
+none to add, and the die has 9,713 tap cells.
 
 Pins
 ----
@@ -132,10 +131,10 @@ bits are in order and evenly spread.
 ================================================ ======= ==================
 group                                            ports   y range (um)
 ================================================ ======= ==================
-APB (``apb_*``, ``pclk``, ``presetn``)           90      142.09 to 176.27
-test, scan and ``core_rst_n``                    73      114.06 to 141.71
-load port (``s_load_*``)                         264     73.88 to 105.56
-``clk_core``                                     1       92.844
+APB (``apb_*``, ``pclk``, ``presetn``)           90      147.76 to 186.20
+test, scan and ``core_rst_n``                    73      116.22 to 147.32
+load port (``s_load_*``)                         264     76.04 to 107.72
+``clk_core``                                     1       95.004
 result port (``m_result_*``)                     131     2.27 to 70.91
 ================================================ ======= ==================
 
@@ -188,36 +187,137 @@ margin                                         35 ps        20 ps
 total                                          595 ps       100 ps
 ============================================== ============ ==========
 
-The top's tree is a trunk on M6 and M7. It runs east from the port along the channel between the
-rows, at y = 92.844 um, to a balanced tree whose taps drive the root gates. Each root gate sits
-beside its tile's clock pin, so the gated net is a stub of about 1 um:
+Leaf gates come from synthesis, and the test enable of every clock gate is ``scan_en``. The clock tree
+stage (``flow/cluster/cts.tcl``) builds ``clk_core`` in three parts.
+
+Trunk and root gates
+~~~~~~~~~~~~~~~~~~~~
+
+Each root gate sits beside its tile's clock pin, so the gated net is a stub of about 1 um:
 
 =========== ================= ================ ==================
 tile        gate x (um)       gate y (um)      clock pin side
 =========== ================= ================ ==================
-``u_tile0`` 60.912            141.21           west
-``u_tile1`` 159.408           141.21           west
-``u_tile2`` 257.904           141.21           west
-``u_tile3`` 356.400           141.21           west
-``u_tile7`` 152.820           44.01            east (mirrored)
-``u_tile6`` 251.316           44.01            east (mirrored)
-``u_tile5`` 349.812           44.01            east (mirrored)
-``u_tile4`` 448.308           44.01            east (mirrored)
+``u_tile0`` 58.320            144.72           west
+``u_tile1`` 158.976           144.72           west
+``u_tile2`` 259.632           144.72           west
+``u_tile3`` 360.288           144.72           west
+``u_tile7`` 152.388           45.36            east (mirrored)
+``u_tile6`` 253.044           45.36            east (mirrored)
+``u_tile5`` 353.700           45.36            east (mirrored)
+``u_tile4`` 454.356           45.36            east (mirrored)
 =========== ================= ================ ==================
 
-The gates of the mirrored row sit 92 um east of those of the row above, so the eight taps fall on
-five columns about 98.5 um apart (61, 156, 255, 353 and 448 um). Every tap drops 48.4 um (north) or
-48.8 um (south) from the trunk on M7. A trunk to the middle of the taps (x of about 255 um) with
-equal branches on either side reaches the farthest gate over about 500 um of M6 and M7, which we
-estimate at 250 to 300 ps buffered at SS, within the 380 ps of the top. The top's own registers and
-SRAM clock pins sit near the port, so their branch is delayed to the tiles' mean register arrival.
-Leaf clock gates come from synthesis, and the test enable of every clock gate is ``scan_en``.
+The gate of tile k in the north row and that of tile 7 - k in the south row lie about 94 um apart in x
+and 50 um on either side of the channel between the rows. A tap buffer in the channel midway between
+them is therefore equally far from both. The four taps (105.9, 206.5, 307.2 and 407.8 um, at
+y = 95.0 um) are fed by a balanced tree of two branch buffers (156.2 and 357.5 um) and a root buffer at
+256.8 um. The trunk runs from the port, on the west edge at y = 95.0 um, along the channel to the root,
+with a buffer at the port and one every 86 um. All of these are BUFx16f (RVT), placed by the script
+and held in place. Their nets run on M6 and M7 at twice the spacing. The kit's width table has no wider
+wire that its vias can land on, so the width stays.
 
-Placement
----------
+Register tree and delay line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Placement on the first top netlist ran global placement, port buffers and electrical repair
-(282 buffers in 100 nets, 21 cells resized, 448 port buffers), and detailed placement. With ideal
-clocks at SS and the tile's slow timing view, the worst setup slack was +27 ps with no failing
-endpoint, and the worst hold slack before the tree was -1.9 ps. The scan chains of the top are not
-stitched yet, so the top's scan flops and the timing of its chains are still open.
+The top's registers sit near the port, so the tree builder's own tree to them (LVT buffers, at most
+15 ps of skew asked) is about 250 ps long at SS, against about 540 ps to a tile's registers. A line of
+LVT buffers between the port and that tree makes up the difference. Its length is set from the mean
+arrival at the top's registers against the mean tile pin arrival plus the tile's own mean insertion,
+which its Liberty view gives as the clock tree paths from ``clk_core`` to its earliest and latest
+register. The gap is taken as the mean over SS and FF, and the size of the last buffer takes up what a
+whole stage (about 25 ps at SS) cannot. The arrivals are measured on a global route with the kit's
+extraction rules, since placement estimates put the trunk 100 ps off its extracted delay. After detailed
+routing the register side still comes out 10 to 12 ps later against the trunk, so the line aims 12 ps
+early. The mix of RVT in the trunk and LVT on the register side makes both follow each other from corner
+to corner.
+
+The SRAM clock pins are left off the tree builder's tree, which would give them a macro tree of their
+own clocked far ahead of the flops beside them. Each SRAM instead gets a buffer of its own, fed from the
+same net as the nearest leaf buffer of the ungated tree and sized to bring the SRAM nearest to the
+registers' mean. ``pclk`` gets its own small tree from the tree builder.
+
+Results
+~~~~~~~
+
+On the extracted route of the run above, with the tile's registers taken as its pin arrival plus its
+Liberty insertion (midpoints of early and late arrival):
+
+========================================== ================ ================
+sinks                                      SS (ps)          FF (ps)
+========================================== ================ ================
+tile clock pins                            300.3 to 303.0   175.8 to 177.9
+tile registers                             511.2 to 549.0   296.6 to 321.7
+top registers                              512.7 to 546.5   296.9 to 318.8
+SRAM clock pins                            522.8 to 538.0   307.5 to 316.9
+top against the tiles' mean                -17.7 to +16.2   -12.4 to +9.5
+insertion                                  549.0            321.7
+skew                                       37.8             25.0
+========================================== ================ ================
+
+The trunk reaches the tile pins in 302 ps at SS, within its 380 ps, and the eight pins lie within 3 ps
+of each other. These figures rest on the tile's Liberty view for its own tree. The flat check
+(``make check-flat-clock``), on both levels' netlists and sign-off's parasitics, times every one of the
+57,899 register and SRAM clock pins of the cluster:
+
+====== =========== ======== ====================================================
+corner insertion   skew     means (top, and the range of the eight tiles)
+====== =========== ======== ====================================================
+SS     549.5 ps    32.3 ps  530.7 ps, 525.6 to 530.0 ps
+TT     405.8 ps    25.0 ps  392.1 ps, 387.9 to 392.1 ps
+FF     323.0 ps    20.8 ps  312.3 ps, 308.7 to 312.6 ps
+====== =========== ======== ====================================================
+
+The flat timing on the same inputs meets setup at SS by 14.2 ps and hold at FF by 5.6 ps.
+
+Scan
+----
+
+Flops become scan flops after the floorplan: SDFHx1 for the rising edge and SDFLx1, the kit's scan
+flop on the falling edge, for the falling-edge flops of the SRAM wrappers. The flops of the two reset
+synchronizers stay plain. After a first global placement the flops are stitched in nearest-neighbour
+order into two chains on ``clk_core``, one for the north half of the column (``scan_in[32]``) and one
+for the south half (``scan_in[33]``), and one on ``pclk`` (``scan_in[34]``). A synchronizer's first
+stage is always followed by its second, so no chain ends on it.
+
+Falling-edge flops lead their chain. Shift gives ``scan_in`` half the period, so the first falling edge
+would sample the port just as its data changes. A lockup latch (DLLx1, open while the clock is low)
+therefore heads each ``clk_core`` chain: it takes the bit when it closes at the rising edge and holds it
+for the falling edge. Each tile's four chains run from ``scan_in[4k+3:4k]`` to the tile and from its
+``scan_out`` pins to ``scan_out[4k+3:4k]``, by wire.
+
+============ ========== ========= ==========================================
+chain        clock      flops     order
+============ ========== ========= ==========================================
+32           clk_core   1,227     latch, falling-edge flops, rising ones
+33           clk_core   1,228     latch, falling-edge flops, rising ones
+34           pclk       60        rising ones
+0 to 31      clk_core             the tiles' own chains
+============ ========== ========= ==========================================
+
+Placement and routing
+---------------------
+
+Placement runs global placement, port buffers and electrical repair (``scan_en`` gets its buffer tree
+there), and detailed placement. Setup and hold are then repaired after the clock tree and again on the
+global route, in both the functional and the shift mode, at SS and FF. Hold repair may use the kit's
+HB delay cells: the load port's inputs count from the registers' mean arrival of about 540 ps at SS, and
+the 5% derates alone cost each of them about a tenth of that. The top routes on M2 to M7.
+
+========================================== ==========================================
+figure                                     run above
+========================================== ==========================================
+setup WNS, SS                              +7.3 ps (a half-cycle path into an SRAM
+                                           wrapper's falling-edge flop)
+hold WNS, FF                               +10.7 ps
+global route overflow                      0
+router markers                             0
+cells, without taps and fill               11,100 (1,716 um2)
+hold buffers                               6.5% of the top's cell area
+========================================== ==========================================
+
+.. image:: images/attn_cluster.png
+   :width: 800
+
+The picture shows the routed top without its supply grid. The tiles are the large blocks, and the
+column with its SRAMs and logic is on the west edge.

@@ -36,6 +36,42 @@ tile's abstract views taken before routing, are estimates.
      - n/a
      - n/a
      - 26,140 cells, 4,685 um2, 58.6%
+   * - ``tile_clock_tree.rst``
+     - tile
+     - clock tree, repair at SS and FF
+     - +0.1
+     - 0
+     - +6.8 (FF)
+     - n/a
+     - n/a
+     - 31,133 cells, 5,063 um2, 64.6%
+   * - ``tile_route.rst``
+     - tile
+     - detailed route and fill
+     - +3.1
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 (router)
+     - 31,474 cells, 5,108 um2, 65.1%
+   * - ``tile_first_signoff.rst``, first run
+     - tile
+     - sign-off, 4 checks failed
+     - +10.4
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 31,299 cells, 5,066 um2, 65.0%
+   * - ``tile_first_signoff.rst``, second run
+     - tile
+     - SIGNOFF PASS
+     - +7.4
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 31,477 cells, 5,108 um2, 65.6%
    * - ``top_first_placement.rst``
      - top
      - placement, tile views from its placement
@@ -45,3 +81,21 @@ tile's abstract views taken before routing, are estimates.
      - n/a
      - n/a
      - 8,657 cells, die 457.1 x 185.8 um
+   * - ``top_clock_tree.rst``
+     - top
+     - clock tree, both modes repaired
+     - +7.3 (routed)
+     - 0
+     - +10.7 (FF)
+     - n/a
+     - n/a
+     - 11,100 cells, hold buffers 6.5% of area
+   * - ``top_first_route.rst``
+     - top
+     - routed, GDS, sign-off timing checks pass
+     - +7.3
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0 (router)
+     - 11,100 cells, 1,716 um2, die 463.2 x 190.1 um

@@ -1,5 +1,7 @@
 include = "signoff/attn_cluster.limits.toml"
 design = "design.json"
+# The top reads eight routed tiles in its GDS, so layout checks get more time.
+patience = 4
 
 [[macro]]
 name = "fakeram_256x128"
@@ -75,11 +77,26 @@ from = ["scan_in"]
 modes = ["func"]
 reason = "scan data, held by the tester and never captured while scan_en is low; the shift mode times these paths"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[1]", "apb_pwdata[2]",
+  "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+  "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+  "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+  "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+  "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the only writable fields are bit 0 of CTRL and of ERROR, both in byte 0, so the other write data and strobe bits have nothing to write; PPROT is ignored by the specification"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_32", "scan_lockup_33"]
+reason = "lockup latches at the head of the two clk_core chains, which start on falling-edge flops; they hold the bit from scan_in, which shift gives half the period, from the rising edge to the falling one"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement, and the RTL ties scan_out low"
+reason = "scan is added in the layout: flops become scan flops after the floorplan and every clock gate's test enable joins scan_en, the top's three chains are stitched after placement, and each tile's chains are wired from its scan_out pins to the top's scan_out ports, which the RTL ties low"
 
 # Feed points of the chip grid, every 20 um along each M7 strap, as the power grid script lists them.
 [power]

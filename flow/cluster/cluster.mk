@@ -4,20 +4,32 @@ TOP := build/attn_cluster
 TOP_SDC := constraints/attn_cluster_func.sdc
 TOP_RTL ?= $(or $(call rtl_files,design.json),rtl/attn_pkg.sv $(filter-out rtl/attn_pkg.sv,$(wildcard rtl/*.sv)))
 TOP_NETLIST := $(TOP)/synth/attn_cluster.v
-TILE_LEF := $(TILE_VIEWS)/attn_tile.lef
-TILE_LIB_SS := $(TILE_VIEWS)/attn_tile_ss.lib
+# The tile's released views, unless another set is named for a trial
+TOP_TILE_VIEWS ?= $(TILE_VIEWS)
+TILE_LEF := $(TOP_TILE_VIEWS)/attn_tile.lef
+TILE_LIB_SS := $(TOP_TILE_VIEWS)/attn_tile_ss.lib
+TILE_LIB_FF := $(TOP_TILE_VIEWS)/attn_tile_ff.lib
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
-top_env = CLUSTER_OUT=$(TOP) CLUSTER_SDC=$(TOP_SDC) CLUSTER_NETLIST=$(TOP_NETLIST) \
+TOP_SHIFT_SDC := constraints/attn_cluster_shift.sdc
+top_env = CLUSTER_OUT=$(TOP) CLUSTER_SDC=$(TOP_SDC) CLUSTER_SHIFT_SDC=$(TOP_SHIFT_SDC) CLUSTER_NETLIST=$(TOP_NETLIST) \
   CLUSTER_LEFS='$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) $(TILE_LEF)' \
-  CLUSTER_LIBS_SLOW='$(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS)'
+  CLUSTER_LIBS_SLOW='$(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS)' \
+  CLUSTER_LIBS_FAST='$(LIBS_FF) $(SRAM_LIBS) $(TILE_LIB_FF)'
 
-.PHONY: synth-top floorplan-top pdn-top place-top check-channels-top check-channels-top-fault
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top grt-top route-top final-top gds-top picture-top \
+  check-channels-top check-channels-top-fault
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP)/1_floorplan.odb
 pdn-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/3_place.def
+cts-top: $(TOP)/4_cts.def
+grt-top: $(TOP)/5_1_grt.def
+route-top: $(TOP)/5_2_route.def
+final-top: $(TOP)/final/attn_cluster.def
+gds-top: $(TOP)/final/attn_cluster.gds
+picture-top: doc/images/attn_cluster.png
 
 # synthesis, with each tile a black box timed by its placed view
 $(TOP)/synth/stamp: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TILE_LIB_SS) FORCE
@@ -27,8 +39,8 @@ $(TOP_NETLIST): $(TOP)/synth/stamp
 	$(call synthesize,attn_cluster,$(@D),$(TOP_RTL),$(TOP_SDC),$(SRAM_LIBS) $(TILE_LIB_SS),attn_tile)
 	grep -h '^Note: \[FLOW-040\]' $(@D)/synth.log
 
-# floorplan: die from the tile and SRAM views, macros, taps, root gates, ties and pins
-$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(TILE_LEF) flow/cluster/floorplan.tcl $(TOP_SDC) FORCE
+# floorplan: die from the tile and SRAM views, macros, taps, root gates, ties, pins and scan flops
+$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(TILE_LEF) flow/cluster/floorplan.tcl flow/cluster/scan.tcl $(TOP_SDC) FORCE
 	$(call stamp,$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) $(LIBS_SS))
 
 $(TOP)/1_floorplan.odb: $(TOP)/floorplan.stamp
@@ -44,13 +56,89 @@ $(TOP)/2_pdn.odb: $(TOP)/pdn.stamp
 	$(top_env) $(call pnr_stage,flow/cluster/pdn.tcl,$(TOP)/logs/2_pdn.log)
 	$(PNR_LOG_CHECK) $(TOP)/logs/2_pdn.log
 
-# placement of the top's own cells
-$(TOP)/place.stamp: $(TOP)/2_pdn.odb flow/cluster/place.tcl $(TOP_SDC) FORCE
+# placement of the top's own cells, with the scan chains stitched
+$(TOP)/place.stamp: $(TOP)/2_pdn.odb flow/cluster/place.tcl flow/cluster/scan.tcl $(TOP_SDC) FORCE
 	$(call stamp,$(LIBS_SS) $(SRAM_LIBS) $(DONT_USE))
 
 $(TOP)/3_place.def: $(TOP)/place.stamp
 	$(top_env) $(call pnr_stage,flow/cluster/place.tcl,$(TOP)/logs/3_place.log)
 	$(PNR_LOG_CHECK) $(TOP)/logs/3_place.log
+
+$(TOP)/3_place.odb: $(TOP)/3_place.def
+
+# clock trees, the trunk to the root gates, and timing repair at both corners
+$(TOP)/cts.stamp: $(TOP)/3_place.odb flow/cluster/cts.tcl flow/cluster/clock_figures.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE_LIB_SS) $(TILE_LIB_FF) FORCE
+	$(call stamp,$(LIBS_SS) $(LIBS_FF) $(SRAM_LIBS) $(DONT_USE))
+
+$(TOP)/4_cts.def: $(TOP)/cts.stamp
+	$(top_env) $(call pnr_stage,flow/cluster/cts.tcl,$(TOP)/logs/4_cts.log)
+	$(PNR_LOG_CHECK) $(TOP)/logs/4_cts.log
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.def
+
+# global route, with timing repaired on the routes
+$(TOP)/grt.stamp: $(TOP)/4_cts.odb flow/cluster/global_route.tcl flow/cluster/clock_figures.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
+	$(call stamp,$(LIBS_SS) $(LIBS_FF) $(SRAM_LIBS) $(DONT_USE))
+
+$(TOP)/5_1_grt.def: $(TOP)/grt.stamp
+	$(top_env) $(call pnr_stage,flow/cluster/global_route.tcl,$(TOP)/logs/5_1_grt.log)
+	$(PNR_LOG_CHECK) $(TOP)/logs/5_1_grt.log
+
+$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.guide: $(TOP)/5_1_grt.def
+
+# Pictures of the global route, looked at before the detailed route: the layout, and the demand on
+# the tracks from the route guides.
+DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+TOP_LEFS := $(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) $(TILE_LEF)
+
+$(TOP)/pictures/5_1_grt.png: $(TOP)/5_1_grt.def flow/cluster/picture.tcl
+	mkdir -p $(@D)
+	CLUSTER_LEFS='$(TOP_LEFS)' PICTURE_DEF=$< PICTURE_WIDTH=800 PICTURE_OUT=$@ \
+	  $(DRAW) flow/cluster/picture.tcl > $(@D)/5_1_grt.log 2>&1 || { tail $(@D)/5_1_grt.log; exit 1; }
+
+$(TOP)/pictures/5_1_grt_congestion.png: $(TOP)/5_1_grt.def $(TOP)/5_1_grt.guide flow/cluster/congestion_map.py
+	mkdir -p $(@D)
+	python3 -B flow/cluster/congestion_map.py $(TOP)/5_1_grt.def $(TOP)/5_1_grt.guide --tech-lef $(TECH_LEF) \
+	  $(addprefix --lef ,$(SRAM_LEFS) $(TILE_LEF)) --out $@ | tee $(TOP)/reports/5_1_grt_congestion_map.rpt
+
+# detailed route, fill and supply connections
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP)/pictures/5_1_grt.png $(TOP)/pictures/5_1_grt_congestion.png \
+  flow/cluster/route.tcl flow/cluster/clock_figures.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
+	$(call stamp,$(LIBS_SS) $(LIBS_FF) $(SRAM_LIBS))
+
+$(TOP)/5_2_route.def: $(TOP)/route.stamp
+	$(top_env) $(call pnr_stage,flow/cluster/route.tcl,$(TOP)/logs/5_2_route.log)
+	$(PNR_LOG_CHECK) $(TOP)/logs/5_2_route.log
+
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.def
+
+# hand-off files: database, DEF, netlist, parasitics and constraints
+$(TOP)/final.stamp: $(TOP)/5_2_route.odb flow/cluster/finish.tcl $(TOP_SDC) FORCE
+	$(call stamp,$(LIBS_SS) $(LIBS_FF) $(SRAM_LIBS))
+
+$(TOP)/final/attn_cluster.def: $(TOP)/final.stamp
+	$(top_env) $(call pnr_stage,flow/cluster/finish.tcl,$(TOP)/logs/6_final.log)
+	$(PNR_LOG_CHECK) $(TOP)/logs/6_final.log
+
+$(TOP)/final/attn_cluster.odb $(TOP)/final/attn_cluster.v $(TOP)/final/attn_cluster.sdc \
+  $(TOP)/final/attn_cluster.spef: $(TOP)/final/attn_cluster.def
+
+# GDS: the routed DEF streamed with the platform's layer map, with the kit's cells and the tile's own
+# GDS merged in. The SRAMs have no layout in the kit and stay black boxes.
+KIT_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_GDS := $(TILE)/final/attn_tile.gds
+
+$(TOP)/final/attn_cluster.gds: $(TOP)/final/attn_cluster.def $(TILE_GDS) flow/cluster/gds.py
+	klayout -zz -r flow/cluster/gds.py -rd def_file=$< -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs='$(abspath $(TOP_LEFS))' -rd cells='$(KIT_GDS)' -rd blocks='$(TILE_GDS)' \
+	  -rd allow_empty='fakeram.*' -rd out=$@ > $(TOP)/logs/6_gds.log 2>&1 || { tail $(TOP)/logs/6_gds.log; exit 1; }
+	tail -1 $(TOP)/logs/6_gds.log
+
+# picture of the routed top for the documents
+doc/images/attn_cluster.png: $(TOP)/final/attn_cluster.def flow/cluster/picture.tcl
+	mkdir -p $(@D)
+	CLUSTER_LEFS='$(TOP_LEFS)' PICTURE_DEF=$< PICTURE_WIDTH=800 PICTURE_OUT=$@ \
+	  $(DRAW) flow/cluster/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail $(TOP)/logs/picture.log; exit 1; }
 
 # channels between tiles and the east margin
 check-channels-top: $(TOP)/3_place.def

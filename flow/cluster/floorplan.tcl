@@ -188,10 +188,12 @@ place [instance *buffer_b?u_low?u_macro fakeram_256x128] $kv_west_x $south_y MY
 place [instance *buffer_b?u_high?u_macro fakeram_256x128] $kv_east_x $south_y R0
 
 # Q staging and the scales of buffer A feed the sequencer beside tile 0; the results SRAM sits beside
-# the drain pins of tile 7, with the scales of buffer B above it.
+# the drain pins of tile 7, with the scales of buffer B above it. The two SRAMs of a stack stay one
+# grid step apart, because a wire to a pin at the end of one finds no room beside the other.
+set stack_gap $y_grid
 place [instance *query?u_staging?u_macro fakeram7_256x32] $small_x [expr {$north_y + $kv_height - $small_height}] MY
-place [instance *buffer_a?u_scale?u_macro fakeram7_256x32] $small_x $north_y MY
-place [instance *buffer_b?u_scale?u_macro fakeram7_256x32] $small_x [expr {$south_y + $small_height}] MY
+place [instance *buffer_a?u_scale?u_macro fakeram7_256x32] $small_x [expr {$north_y - $stack_gap}] MY
+place [instance *buffer_b?u_scale?u_macro fakeram7_256x32] $small_x [expr {$south_y + $small_height + $stack_gap}] MY
 place [instance *result?u_results?u_macro fakeram7_256x32] $small_x $south_y MY
 
 foreach inst [$block getInsts] {
@@ -454,6 +456,10 @@ lappend channel_boxes [list $tile_east 0 $die_width $die_height]
 foreach box $channel_boxes {
   create_blockage -region [lmap value $box {microns $value}] -soft
 }
+
+# scan flops
+source [file join [file dirname [info script]] scan.tcl]
+scan::swap_flops
 
 write_db $::env(CLUSTER_OUT)/1_floorplan.odb
 write_def $::env(CLUSTER_OUT)/1_floorplan.def

@@ -33,8 +33,14 @@ foreach net [$block getNets] {
 set_dont_touch [get_nets $links]
 puts "place: [llength $links] nets between tiles left as plain wires"
 
+# scan chains
+# A first placement gives the flops the places by which the chains are ordered.
+source [file join [file dirname [info script]] scan.tcl]
+global_placement -density 0.6
+scan::stitch_chains
+
 # global placement
-global_placement -timing_driven -density 0.6
+global_placement -incremental -timing_driven -density 0.6
 
 # port buffers and electrical repair
 # scan_en and test_mode are held by case analysis in this mode, which would keep their ports from a
