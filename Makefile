@@ -223,12 +223,13 @@ early-tile: $(TILE)/3_place.def
 
 # ---------------------------------------------------------------- top
 # The top's stages (synth-top, floorplan-top, place-top, ...) are defined by its own fragment, which sets
-# TOP_NETLIST to its synthesized netlist. The early check of the top reads the tile views of every corner.
+# TOP_NETLIST to its synthesized netlist. The early check of the top reads the placed DEF, whose scan
+# chains are stitched, and the tile views of every corner.
 -include flow/cluster/cluster.mk
 
 .PHONY: early-top
-early-top: synth-top views-tile
-	signoff run -j $(THREADS) signoff/attn_cluster.toml --early $(TOP_NETLIST)
+early-top: place-top views-tile
+	signoff run -j $(THREADS) signoff/attn_cluster.toml --early $(TOP)/3_place.def
 
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the documents, drawn by OpenROAD from the DEF
