@@ -220,17 +220,18 @@ wire that its vias can land on, so the width stays.
 Register tree and delay line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's registers sit near the port, so the tree builder's own tree to them (LVT buffers, at most
-15 ps of skew asked) is about 250 ps long at SS, against about 540 ps to a tile's registers. A line of
+The top's registers sit near the port, so the tree builder's own tree to them (LVT buffers, sink
+clusters of at most 16 registers within 25 um) is about 230 ps long at SS, against about 540 ps to a
+tile's registers. A line of
 LVT buffers between the port and that tree makes up the difference. Its length is set from the mean
 arrival at the top's registers against the mean tile pin arrival plus the tile's own mean insertion,
 which its Liberty view gives as the clock tree paths from ``clk_core`` to its earliest and latest
 register. The gap is taken as the mean over SS and FF, and the size of the last buffer takes up what a
-whole stage (about 25 ps at SS) cannot. The arrivals are measured on a global route with the kit's
-extraction rules, since placement estimates put the trunk 100 ps off its extracted delay. After detailed
-routing the register side still comes out 10 to 12 ps later against the trunk, so the line aims 12 ps
-early. The mix of RVT in the trunk and LVT on the register side makes both follow each other from corner
-to corner.
+whole stage (about 25 ps at SS) cannot. The arrivals are measured on a global route, since placement
+estimates put the trunk far off its extracted delay. Against extraction the global route still puts the
+trunk about 20 ps later than the register side, so the line aims 20 ps early. In the run above the line
+has 13 buffers. The mix of RVT in the trunk and LVT on the register side makes both follow each other from
+corner to corner.
 
 The SRAM clock pins are left off the tree builder's tree, which would give them a macro tree of their
 own clocked far ahead of the flops beside them. Each SRAM instead gets a buffer of its own, fed from the
@@ -246,16 +247,16 @@ Liberty insertion (midpoints of early and late arrival):
 ========================================== ================ ================
 sinks                                      SS (ps)          FF (ps)
 ========================================== ================ ================
-tile clock pins                            300.3 to 303.0   175.8 to 177.9
-tile registers                             511.2 to 549.0   296.6 to 321.7
-top registers                              512.7 to 546.5   296.9 to 318.8
-SRAM clock pins                            522.8 to 538.0   307.5 to 316.9
-top against the tiles' mean                -17.7 to +16.2   -12.4 to +9.5
-insertion                                  549.0            321.7
-skew                                       37.8             25.0
+tile clock pins                            303.2 to 307.2   177.1 to 179.7
+tile registers                             514.1 to 553.2   298.0 to 323.4
+top registers                              516.3 to 546.2   301.3 to 317.3
+SRAM clock pins                            530.6 to 536.3   308.6 to 313.9
+top against the tiles' mean                -16.2 to +13.7   -8.8 to +7.2
+insertion                                  553.2            323.4
+skew                                       39.1             25.5
 ========================================== ================ ================
 
-The trunk reaches the tile pins in 302 ps at SS, within its 380 ps, and the eight pins lie within 3 ps
+The trunk reaches the tile pins in 304 ps at SS, within its 380 ps, and the eight pins lie within 4 ps
 of each other. These figures rest on the tile's Liberty view for its own tree. The flat check
 (``make check-flat-clock``), on both levels' netlists and sign-off's parasitics, times every one of the
 57,899 register and SRAM clock pins of the cluster:
@@ -307,13 +308,12 @@ the 5% derates alone cost each of them about a tenth of that. The top routes on 
 ========================================== ==========================================
 figure                                     run above
 ========================================== ==========================================
-setup WNS, SS                              +7.3 ps (a half-cycle path into an SRAM
-                                           wrapper's falling-edge flop)
-hold WNS, FF                               +10.7 ps
+setup WNS, SS                              +31.4 ps
+hold WNS, FF                               +11.3 ps
 global route overflow                      0
 router markers                             0
-cells, without taps and fill               11,100 (1,716 um2)
-hold buffers                               6.5% of the top's cell area
+cells, without taps and fill               11,251 (1,726 um2)
+hold buffers                               6.8% of the top's cell area
 ========================================== ==========================================
 
 .. image:: images/attn_cluster.png

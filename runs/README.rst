@@ -83,19 +83,19 @@ tile's abstract views taken before routing, are estimates.
      - 8,657 cells, die 457.1 x 185.8 um
    * - ``top_clock_tree.rst``
      - top
-     - clock tree, both modes repaired
-     - +7.3 (routed)
+     - clock tree, line balanced on global routes
+     - +31.4 (routed)
      - 0
-     - +10.7 (FF)
+     - +11.3 (FF)
      - n/a
      - n/a
-     - 11,100 cells, hold buffers 6.5% of area
+     - hold buffers 6.8% of the top's cell area
    * - ``top_first_route.rst``
      - top
-     - routed, GDS, sign-off timing checks pass
-     - +7.3
+     - routed and streamed to GDS
+     - +31.4
      - 0
-     - +10.7 (FF)
+     - +11.3 (FF)
      - 0
      - 0 (router)
-     - 11,100 cells, 1,716 um2, die 463.2 x 190.1 um
+     - 11,251 cells, 1,726 um2, die 463.2 x 190.1 um

@@ -18,11 +18,11 @@ clock-tree database, and every figure below comes from the routed views.
 Measuring the trunk
 -------------------
 
-On placement estimates the trunk took 368 ps at SS to the tile pins, against 269 ps once routed and
-extracted, while the top's tree moved far less. A line sized on those estimates left the top's registers
-100 ps late. The stage now measures on a global route with the kit's extraction rules, which came within
-8 to 12 ps of the extracted trunk. The register side still came out 10 to 12 ps later against the trunk
-after detailed routing than on global routes, in three routed runs, so the line aims 12 ps early.
+On placement estimates the trunk took 368 ps at SS to the tile pins, against about 302 ps once routed
+and extracted, while the top's tree moved far less. A line sized on those estimates left the top's
+registers far too late. The stage now measures on a global route, where the trunk comes out 33 ps slow
+at SS and 24 ps at FF against extraction and the top's registers 7 to 11 ps slow. The line therefore
+aims 20 ps early.
 
 Two faults hid in the first routed runs. Nets under ``dont_touch`` are left unrouted by the router, so the
 trunk and the line had no wire at all; and sign-off lost the parasitics of 30 clock nets that had the
@@ -39,8 +39,11 @@ and the line, and RVT for the trunk, brought the two within a few picoseconds.
 offset of the top from the tiles' mean       SS                 FF
 ============================================ ================== ==================
 RVT register side, global routes             +7 to +59 ps       -41 to -3 ps
-LVT register side, RVT trunk, routed         -18 to +16 ps      -12 to +10 ps
+LVT register side, RVT trunk, routed         -16 to +14 ps      -9 to +7 ps
 ============================================ ================== ==================
+
+Without a bound on its skew, the tree builder left the top's registers 43 ps apart at SS. Sink clusters
+of at most 16 registers within 25 um brought that to 30 ps.
 
 Hold at the load port
 ---------------------
@@ -56,6 +59,4 @@ missed hold by up to 92 ps before repair::
 Those BUFx2 cells took 7.5% of the top's cell area, against the 8% target. Hold repair now may use the
 kit's HB delay cells, which give about twice the delay for their area, and took 4.8%. Hold is repaired
 in the shift mode as well since the lockup latches came in (see the first routed run), which brings it to
-6.5%.
-
-Not checked here: the flat timing across both levels, which reads sign-off's parasitics of each level.
+6.8%.

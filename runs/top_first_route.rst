@@ -13,14 +13,14 @@ wrappers to SDFLx1, the kit's scan flop on the falling edge. The four flops of t
 synchronizers stay plain, and the 108 clock gates from synthesis get ``scan_en`` as their test enable.
 After a first global placement the chains are stitched in nearest-neighbour order:
 
-========== ======= ======= ==============================================
-chain      clock   flops   order
-========== ======= ======= ==============================================
-32         clk_core 1,227  lockup latch, falling-edge flops, then rising
-33         clk_core 1,228  lockup latch, falling-edge flops, then rising
-34         pclk        60  rising only
-0 to 31    clk_core        tile chains, port to tile and back by wire
-========== ======= ======= ==============================================
+========== ======== ======= ==============================================
+chain      clock    flops   order
+========== ======== ======= ==============================================
+32         clk_core 1,227   lockup latch, falling-edge flops, then rising
+33         clk_core 1,228   lockup latch, falling-edge flops, then rising
+34         pclk     60      rising only
+0 to 31    clk_core         tile chains, port to tile and back by wire
+========== ======== ======= ==============================================
 
 The first sign-off timing of shift mode missed setup by 137 ps from ``scan_in[33]`` to the first
 falling-edge flop of its chain::
@@ -45,10 +45,11 @@ stack, which stood flush against each other::
 The floorplan now leaves one grid step (2.16 um) between them, and the route closes with no marker. The
 trunk's rule asked for twice the width and spacing on M6 and M7, but the kit's width table has no wider
 wire that its vias can land on, so the router wrote the wires as taper. The rule now doubles the spacing
-only.
+only. Clock nets above the registers and gates keep to M6 and M7 through the clock layer range of the
+global route.
 
-The global route has no overflow. Its tightest spot, in the logic channel of buffer B, needs 118% of what
-detailed routing can fill there, over 0.7% of the die. The congestion map drawn from the route guides
+The global route has no overflow. Its tightest spot, in the logic channel of buffer B, needs 119% of what
+detailed routing can fill there, over 0.6% of the die. The congestion map drawn from the route guides
 (``build/attn_cluster/pictures/5_1_grt_congestion.png``) shows demand near the track count only in the
 logic channels of the two buffer pairs and at the SRAM pins.
 
@@ -57,33 +58,34 @@ Results
 
 Timing on the extracted route, from the stage's own report:
 
-========================================== ============== ==============
-figure                                     SS             FF
-========================================== ============== ==============
-setup WNS (functional)                     +7.3 ps        +217.3 ps
-hold WNS (functional and shift)            +35.5 ps       +10.7 ps
-tile clock pins                            300.3-303.0 ps 175.8-177.9 ps
-top registers                              512.7-546.5 ps 296.9-318.8 ps
-SRAM clock pins                            522.8-538.0 ps 307.5-316.9 ps
-tile registers (pin plus Liberty insertion) 511.2-549.0 ps 296.6-321.7 ps
-top against the tiles' mean                -17.7 to +16.2 -12.4 to +9.5
-insertion                                  549.0 ps       321.7 ps
-skew                                       37.8 ps        25.0 ps
-========================================== ============== ==============
+=========================================== ============== ==============
+figure                                      SS             FF
+=========================================== ============== ==============
+setup WNS (functional)                      +31.4 ps
+hold WNS (functional and shift)                            +11.3 ps
+tile clock pins                             303.2-307.2 ps 177.1-179.7 ps
+top registers                               516.3-546.2 ps 301.3-317.3 ps
+SRAM clock pins                             530.6-536.3 ps 308.6-313.9 ps
+tile registers (pin plus Liberty insertion) 514.1-553.2 ps 298.0-323.4 ps
+top against the tiles' mean                 -16.2 to +13.7 -8.8 to +7.2
+insertion                                   553.2 ps       323.4 ps
+skew                                        39.1 ps        25.5 ps
+=========================================== ============== ==============
 
 =========================== =====================================================
 figure                      value
 =========================== =====================================================
 global route overflow       0
 router markers              0
-cells (no taps or fill)     11,100, 1,716 um2
-hold buffers                111.7 um2, 6.5% of the top's cell area
-wire                        236,098 um, 142,953 vias
+cells (no taps or fill)     11,251, 1,726 um2
+hold buffers                118.1 um2, 6.8% of the top's cell area
+wire                        235,261 um, 144,423 vias
 die                         463.158 x 190.080 um
 =========================== =====================================================
 
-Sign-off's timing checks (``--only slack,electrical,clocks,sdc,constrained,exceptions,corners,
-parasitics``) all passed on this layout.
+An earlier layout of the same flow passed all of sign-off's timing checks (``--only slack,electrical,
+clocks,sdc,constrained,exceptions,corners,parasitics``), and the first whole sign-off run is recorded
+apart.
 
-Wall time of each stage at 4 threads: synthesis 7 s, floorplan to placement 11 s, clock tree 51 s,
-global route 22 s, detailed route and fill 58 s, final files 10 s, GDS 54 s, picture 11 s.
+Wall time of each stage at 4 threads: synthesis 7 s, floorplan to placement 11 s, clock tree 49 s,
+global route 22 s, detailed route and fill 66 s, final files 10 s, GDS 63 s, picture 12 s.
