@@ -264,12 +264,12 @@ of each other. These figures rest on the tile's Liberty view for its own tree. T
 ====== =========== ======== ====================================================
 corner insertion   skew     means (top, and the range of the eight tiles)
 ====== =========== ======== ====================================================
-SS     549.5 ps    32.3 ps  530.7 ps, 525.6 to 530.0 ps
-TT     405.8 ps    25.0 ps  392.1 ps, 387.9 to 392.1 ps
-FF     323.0 ps    20.8 ps  312.3 ps, 308.7 to 312.6 ps
+SS     549.8 ps    33.9 ps  533.2 ps, 532.1 to 537.1 ps
+TT     408.4 ps    27.5 ps  392.6 ps, 393.8 to 397.7 ps
+FF     326.5 ps    24.9 ps  310.7 ps, 313.7 to 316.9 ps
 ====== =========== ======== ====================================================
 
-The flat timing on the same inputs meets setup at SS by 14.2 ps and hold at FF by 5.6 ps.
+The flat timing on the same inputs meets setup at SS by 26.1 ps and hold at FF by 2.0 ps.
 
 Scan
 ----

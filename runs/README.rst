@@ -99,3 +99,12 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 (router)
      - 11,251 cells, 1,726 um2, die 463.2 x 190.1 um
+   * - ``top_first_signoff.rst``
+     - top
+     - sign-off, 27 checks pass, gatesim and levels listed
+     - +41.3
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0 beyond stock
+     - 11,251 cells, 1,726 um2, 54.7 mW

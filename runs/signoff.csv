@@ -1,4 +1,24 @@
 name,figure,value
+attn_cluster,bench_block_cycles,308
+attn_cluster,bench_idle_end_ns,7026.5
+attn_cluster,bench_idle_start_ns,5026.5
+attn_cluster,bench_lanes,16
+attn_cluster,bench_load_end_ns,4826.5
+attn_cluster,bench_load_start_ns,2978.5
+attn_cluster,block_cycles_over_lanes,52
+attn_cluster,cell_area_um2,1726.14
+attn_cluster,core_area_um2,88037.1
+attn_cluster,die_area_um2,88037.1
+attn_cluster,excepted_endpoints,188
+attn_cluster,exceptions,18
+attn_cluster,hold_slack_ns,0.011047
+attn_cluster,max_delays_ns,1
+attn_cluster,period_ns,1
+attn_cluster,power_mw,54.6688
+attn_cluster,setup_slack_ns,0
+attn_cluster,synth_cells,5988
+attn_cluster,timed_endpoints,16748
+attn_cluster,wire_length_um,235261
 attn_tile,bench_block_cycles,308
 attn_tile,bench_idle_end_ns,7026.5
 attn_tile,bench_idle_start_ns,5026.5
