@@ -22,6 +22,7 @@
     "rtl/attn_q_store.sv",
     "rtl/attn_query_buffer.sv",
     "rtl/attn_requantizer.sv",
+    "rtl/attn_reset_seen.sv",
     "rtl/attn_reset_sync.sv",
     "rtl/attn_result_port.sv",
     "rtl/attn_score_path.sv",

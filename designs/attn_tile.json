@@ -16,6 +16,7 @@
     "rtl/attn_operand_select.sv",
     "rtl/attn_q_store.sv",
     "rtl/attn_requantizer.sv",
+    "rtl/attn_reset_seen.sv",
     "rtl/attn_score_path.sv",
     "rtl/attn_softmax.sv",
     "rtl/attn_stream_register.sv",

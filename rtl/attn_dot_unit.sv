@@ -446,12 +446,21 @@ module attn_dot_unit
     out_nan = held_align_nan;
   end
 
+  // Assertions are judged only after a whole reset, since registers start at random in simulation
+  logic reset_seen;
+
+  attn_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst        (rst),
+    .reset_seen (reset_seen)
+  );
+
   // Input protocol
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!reset_seen)
     ~rst & in_valid & in_last |=> rst | ~(in_valid & in_last));
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!reset_seen)
     ~rst & in_valid & ~in_last |=> rst | (in_valid & ~in_first));
 
 endmodule

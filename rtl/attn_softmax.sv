@@ -271,7 +271,16 @@ module attn_softmax
     end
   end
 
+  // Assertions are judged only after a whole reset, since registers start at random in simulation
+  logic reset_seen;
+
+  attn_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst        (rst),
+    .reset_seen (reset_seen)
+  );
+
   // Both pipes run in step
-  pipes_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0) exp_valid == exp_odd_valid && (!exp_valid || exp_extremes == exp_odd_extremes) && pair_valid == pair_odd_valid);
+  pipes_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) exp_valid == exp_odd_valid && (!exp_valid || exp_extremes == exp_odd_extremes) && pair_valid == pair_odd_valid);
 
 endmodule

@@ -330,14 +330,23 @@ module attn_tile
 
   assign own_lane = 128'hFFFF << (16 * tile_id);
 
-  stream_valid_one_cycle: assert property (@(posedge clk_core) disable iff (rst !== 1'b0) !$past(rst) |-> stream_out_valid == $past(stream_in_valid) && stream_out_qvalid == $past(stream_in_qvalid));
-  stream_beat_one_cycle: assert property (@(posedge clk_core) disable iff (rst !== 1'b0) stream_out_valid |-> {stream_out_kind, stream_out_first, stream_out_last, stream_out_scale, stream_out_data} == $past({stream_in_kind, stream_in_first, stream_in_last, stream_in_scale, stream_in_data}));
-  stream_query_one_cycle: assert property (@(posedge clk_core) disable iff (rst !== 1'b0) stream_out_qvalid |-> {stream_out_qrow, stream_out_qdata} == $past({stream_in_qrow, stream_in_qdata}));
-  drain_valid_one_cycle: assert property (@(posedge clk_core) disable iff (rst !== 1'b0) !$past(rst) |-> drain_out_valid == ($past(drain_in_valid) || $past(quotient_valid)));
-  drain_lanes_one_cycle: assert property (@(posedge clk_core) disable iff (rst !== 1'b0) drain_out_valid |-> ((drain_out_data ^ $past(drain_in_data)) & ~($past(quotient_valid) ? own_lane : '0)) == '0);
-  drain_own_lane: assert property (@(posedge clk_core) disable iff (rst !== 1'b0) $past(quotient_valid) |-> (drain_out_data & own_lane) == (128'($past(quotient)) << (16 * tile_id)));
+  // Assertions are judged only after a whole reset, since registers start at random in simulation
+  logic reset_seen;
+
+  attn_reset_seen u_reset_seen (
+    .clk        (clk_core),
+    .rst        (rst),
+    .reset_seen (reset_seen)
+  );
+
+  stream_valid_one_cycle: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen) !$past(rst) |-> stream_out_valid == $past(stream_in_valid) && stream_out_qvalid == $past(stream_in_qvalid));
+  stream_beat_one_cycle: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen) stream_out_valid |-> {stream_out_kind, stream_out_first, stream_out_last, stream_out_scale, stream_out_data} == $past({stream_in_kind, stream_in_first, stream_in_last, stream_in_scale, stream_in_data}));
+  stream_query_one_cycle: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen) stream_out_qvalid |-> {stream_out_qrow, stream_out_qdata} == $past({stream_in_qrow, stream_in_qdata}));
+  drain_valid_one_cycle: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen) !$past(rst) |-> drain_out_valid == ($past(drain_in_valid) || $past(quotient_valid)));
+  drain_lanes_one_cycle: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen) drain_out_valid |-> ((drain_out_data ^ $past(drain_in_data)) & ~($past(quotient_valid) ? own_lane : '0)) == '0);
+  drain_own_lane: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen) $past(quotient_valid) |-> (drain_out_data & own_lane) == (128'($past(quotient)) << (16 * tile_id)));
 
   // Probabilities are complete before the operand register takes the first value chunk
-  probabilities_ready_for_values: assert property (@(posedge clk_core) disable iff (rst !== 1'b0) stream_out_valid && operand_value |-> $past(probabilities_ready));
+  probabilities_ready_for_values: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen) stream_out_valid && operand_value |-> $past(probabilities_ready));
 
 endmodule

@@ -99,7 +99,16 @@ module attn_tile_control
     end
   end
 
+  // Assertions are judged only after a whole reset, since registers start at random in simulation
+  logic reset_seen;
+
+  attn_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst        (rst),
+    .reset_seen (reset_seen)
+  );
+
   // Stream order
-  stream_kind_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_valid |-> beat_kind == phase_value);
+  stream_kind_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) beat_valid |-> beat_kind == phase_value);
 
 endmodule

@@ -142,9 +142,18 @@ module attn_update (
     end
   end
 
+  // Assertions are judged only after a whole reset, since registers start at random in simulation
+  logic reset_seen;
+
+  attn_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst        (rst),
+    .reset_seen (reset_seen)
+  );
+
   // Schedule
-  one_user_of_multiplier: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_pending && sum_valid));
-  product_meets_row: assert property (@(posedge clk) disable iff (rst !== 1'b0) row_valid && !row_block_first |-> product_valid && !product_is_sum);
-  one_user_of_adder: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_valid && sum_add));
+  one_user_of_multiplier: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(read_pending && sum_valid));
+  product_meets_row: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) row_valid && !row_block_first |-> product_valid && !product_is_sum);
+  one_user_of_adder: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(row_valid && sum_add));
 
 endmodule

@@ -431,8 +431,8 @@ module attn_cluster_tb;
       s_load_tvalid <= 1'b0;
     end
 
-    // Result port
-    if (m_result_tvalid === 1'b1 && m_result_tready === 1'b1)
+    // Result port, judged once a core reset has acted, since the port's registers start at random
+    if (core_reset_acted && m_result_tvalid === 1'b1 && m_result_tready === 1'b1)
       check_result_beat();
     if (core_reset_acted && m_result_tvalid === 1'b1 && $isunknown({m_result_tlast, m_result_tdata}))
       fail($sformatf("m_result_tdata or tlast is unknown while tvalid is 1: %b %h", m_result_tlast, m_result_tdata));
