@@ -14,6 +14,8 @@ SCAN_FLOP = re.compile(r"^SDF")
 NON_SCAN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+# A lockup latch passes its bit on within the same shift cycle, so it adds no stage to a chain.
+LATCH = re.compile(r"^DLL")
 PERIOD_NS = 10
 
 
@@ -70,6 +72,10 @@ def next_stops(design, module, net):
                 output = design.output_net(module, instance, "Y")
                 if output is not None:
                     stack.append((output, inverted ^ bool(INVERTER.match(instance.master))))
+            elif LATCH.match(instance.master) and pin == "D":
+                output = design.output_net(module, instance, "Q")
+                if output is not None:
+                    stack.append((output, inverted))
     return stops
 
 
