@@ -20,9 +20,46 @@ estimate_parasitics -placement
 # tree
 # The leaf clock gates from synthesis (the accumulator's 64 word gates among them) stay as they are,
 # and the builder balances their branches against the free registers.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -apply_ndr root_only
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr root_only
 report_cts -out_file $reports/cts.rpt
+
+# The builder's root buffer drives a single buffer, which only repeats it. That buffer is taken out and
+# its loads hang on the root's net, which takes one stage off the way to every register alike.
+proc clock_input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+proc clock_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc remove_root_repeaters {port} {
+  set removed {}
+  set port_loads [clock_input_loads [[[ord::get_db_block] findBTerm $port] getNet]]
+  if {[llength $port_loads] != 1} { return $removed }
+  set root_net [clock_output_net [[lindex $port_loads 0] getInst]]
+  while {1} {
+    set loads [clock_input_loads $root_net]
+    if {[llength $loads] != 1} { break }
+    set repeater [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$repeater getMaster] getName]]} { break }
+    set out [clock_output_net $repeater]
+    foreach iterm [clock_input_loads $out] {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    lappend removed [$repeater getName]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $out
+  }
+  return $removed
+}
+puts "clock buffers removed below the root: [remove_root_repeaters clk_core]"
 
 # port budgets after the tree
 # The SDC counts the port budgets from the registers' mean clock arrival, which exists only now.
@@ -34,8 +71,8 @@ report_clock_tree $corners
 report_corner_slack $corners
 
 # timing repair
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

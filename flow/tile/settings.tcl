@@ -20,12 +20,11 @@ set strap_layer M5
 set place_density 0.68
 
 # clock tree
-# LVT buffers gave the shortest tree of the settings tried, about 225 ps at SS against the plan's 180.
-# The builder's skew limit includes its own reserve for routing, so 25 ps leaves 10 ps of the 35 ps
-# budget for the routed wires.
+# LVT buffers gave the shortest tree of the settings tried. With the root's repeat taken out (cts.tcl)
+# the registers see the clock about 198 ps after the pin at SS, against the plan's 180 (run record
+# "Tile clock tree" has the trials).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_max_skew 25
 set clock_wire_layer M5
 # Hold is repaired at SS and FF to 15 ps on estimated wires. Flat timing at the top reads hold inside a
 # tile 4 to 6 ps worse than the tile alone. A margin of 25 ps doubled the hold buffers to 9.4% of the
@@ -42,6 +41,10 @@ set max_routing_layer M5
 # M2 and M4 overflowed and M3 and M5 stayed under 35% in use. The horizontal layers therefore keep a
 # smaller reserve for the detailed route than the vertical ones.
 set layer_adjustments {M2 0.10 M3 0.25 M4 0.0 M5 0.25}
+# Repair on the global routes left +0.6 ps at SS, and the detailed route lost 3.5 ps of it (sign-off
+# then read -1.9 ps on a drain input path, which had three hold buffers on it). Setup repair now keeps a
+# margin, and hold repair keeps clear of it.
+set setup_margin 10
 # Setup reads 20 to 45 ps worse on global routes than after the detailed route, so a miss of up to 30 ps
 # there still lets the detailed route start.
 set route_setup_limit -30
