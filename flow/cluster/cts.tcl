@@ -330,21 +330,60 @@ for {set round 0} {$round < 5} {incr round} {
   incr stages $change
 }
 
-# A stage is about 25 ps at the slow corner. The last buffer's size takes up the rest.
-if {[llength $line_cells]} {
-  set last [lindex $line_cells end]
+# A stage is about 25 ps at the slow corner. The sizes of the last two buffers take up the rest. The
+# loop's rounding can leave the line a stage short, so a line one stage longer is sized as well: with
+# the last buffer's size alone, the top's registers stayed 8.6 ps early, and with the spread of their
+# own tree the earliest of them sat 31 ps before the tiles' mean.
+proc size_line_end {sizes} {
+  set tuned [lrange $::line_cells end-1 end]
   set best {}
-  foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
-    $last swapMaster [$db findMaster $size]
-    estimate_parasitics -global_routing
-    set gap [line_gap]
-    if {$best eq {} || abs($gap) < abs([lindex $best 0])} {
-      set best [list $gap $size]
+  foreach first $sizes {
+    foreach second [expr {[llength $tuned] > 1 ? $sizes : {{}}}] {
+      foreach inst $tuned size [list $first {*}$second] {
+        $inst swapMaster [$::db findMaster $size]
+      }
+      estimate_parasitics -global_routing
+      set gap [line_gap]
+      if {$best eq {} || abs($gap) < abs([lindex $best 0])} {
+        set best [list $gap [list $first {*}$second]]
+      }
     }
   }
-  $last swapMaster [$db findMaster [lindex $best 1]]
-  puts [format "cts: last stage of the line is %s, %.1f ps from the target" [lindex $best 1] [lindex $best 0]]
+  return $best
 }
+set line_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set candidates [list $stages]
+if {$gap > 0} {
+  lappend candidates [expr {$stages + 1}]
+}
+set best {}
+foreach count $candidates {
+  if {$count != [llength $line_cells]} {
+    set_line $count
+    measure_on_routes
+  }
+  if {$count == 0} {
+    set best [list [line_gap] {} 0]
+    continue
+  }
+  set sized [size_line_end $line_sizes]
+  if {$best eq {} || abs([lindex $sized 0]) < abs([lindex $best 0])} {
+    set best [list {*}$sized $count]
+  }
+}
+lassign $best gap sizes count
+if {$count != [llength $line_cells]} {
+  set_line $count
+  measure_on_routes
+}
+foreach inst [lrange $line_cells end-1 end] size $sizes {
+  if {$size ne {}} {
+    $inst swapMaster [$db findMaster $size]
+  }
+}
+estimate_parasitics -global_routing
+puts [format "cts: delay line of %d buffers, the last ones %s, %.1f ps from the target" $count \
+  [join $sizes ", "] [line_gap]]
 set clock_cells [concat $clock_cells $line_cells]
 
 # Each SRAM buffer takes the size that brings its SRAM nearest to the mean of the top's registers.
