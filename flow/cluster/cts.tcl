@@ -444,6 +444,18 @@ foreach line [split $text \n] {
 }
 puts "cts: hold misses before repair, by pin: $misses"
 repair_timing -hold -hold_margin 10
+
+# Hold at the result port in flat timing
+# Port budgets count from a register near the mean clock arrival of the layout that is timed: at the
+# top alone one of the top's own registers, in flat timing of the whole cluster a register in a tile,
+# which the clock reaches about 23 ps later at FF. The result port's output registers sit on an early
+# branch of the top's tree, and flat timing read hold at their outputs up to 1.3 ps short, where the
+# top alone reads +26 ps on the flow's estimates. Hold repair does not see the flat reference, so each
+# of the port's outputs gets one HB1 delay cell (about 15 ps at FF); their setup has over 400 ps.
+foreach port [get_ports {m_result_tvalid m_result_tdata* m_result_tlast}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [$net getName] -buffer_name port_hold -net_name port_hold
+}
 set_dont_use $::env(DONT_USE)
 detailed_placement
 global_route -end_incremental
