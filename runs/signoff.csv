@@ -6,34 +6,34 @@ attn_cluster,bench_lanes,16
 attn_cluster,bench_load_end_ns,4826.5
 attn_cluster,bench_load_start_ns,2978.5
 attn_cluster,block_cycles_over_lanes,52
-attn_cluster,cell_area_um2,1726.14
+attn_cluster,cell_area_um2,1726.62
 attn_cluster,core_area_um2,88037.1
 attn_cluster,die_area_um2,88037.1
 attn_cluster,excepted_endpoints,188
 attn_cluster,exceptions,18
-attn_cluster,hold_slack_ns,0.011047
+attn_cluster,hold_slack_ns,0.010114
 attn_cluster,max_delays_ns,1
 attn_cluster,period_ns,1
-attn_cluster,power_mw,54.6688
+attn_cluster,power_mw,91.8625
 attn_cluster,setup_slack_ns,0
-attn_cluster,synth_cells,5988
+attn_cluster,synth_cells,5918
 attn_cluster,timed_endpoints,16748
-attn_cluster,wire_length_um,235261
+attn_cluster,wire_length_um,236552
 attn_tile,bench_block_cycles,308
 attn_tile,bench_idle_end_ns,7026.5
 attn_tile,bench_idle_start_ns,5026.5
 attn_tile,bench_lanes,16
 attn_tile,bench_load_end_ns,4826.5
 attn_tile,bench_load_start_ns,2978.5
-attn_tile,cell_area_um2,5108.48
+attn_tile,cell_area_um2,5091.07
 attn_tile,core_area_um2,7842.87
 attn_tile,die_area_um2,8230.12
 attn_tile,excepted_endpoints,661
 attn_tile,exceptions,3
-attn_tile,hold_slack_ns,0.006679
+attn_tile,hold_slack_ns,0.0022
 attn_tile,period_ns,1
-attn_tile,power_mw,4.7732
-attn_tile,setup_slack_ns,0.007357
+attn_tile,power_mw,4.64369
+attn_tile,setup_slack_ns,0.011294
 attn_tile,synth_cells,26153
 attn_tile,timed_endpoints,29006
-attn_tile,wire_length_um,167772
+attn_tile,wire_length_um,168159

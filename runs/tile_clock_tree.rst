@@ -49,6 +49,59 @@ The skew is within its 35 ps, but the latest register is 58 ps past the tile's 1
 out of the top's 380 ps and the 35 ps margin of the cluster's 595 ps, so the top's clock plan has to take
 the tile's figure as it stands.
 
+Second tree: the builder's own options and one stage less
+----------------------------------------------------------
+
+The first tree was built with a skew bound that only this router's tree builder takes. The tree is
+now built with OpenROAD's options alone (buffer list, root buffer, a rule on the root net), and two
+changes to the flow came with it (``make final-tile``):
+
+- The builder's root buffer drives a single buffer, which drives three. That buffer only repeats the
+  root, so the stage takes it out and hangs its loads on the root's net. Every register loses the
+  same stage, so the balance of the tree stands.
+- Setup repair after the tree and on the global routes keeps a margin of 10 ps, and hold repair keeps
+  clear of it. Without it, the detailed route lost 3.5 ps of the +0.6 ps that repair had left, and
+  sign-off read -1.9 ps on a drain input path that carried three hold buffers.
+
+The shape of the tree, read from the database after the builder (levels counted from the root
+buffer, each cell with its fanout):
+
+===== ============================================ ==============
+level cells                                        fanout
+===== ============================================ ==============
+0     1 buffer (the root)                          1
+1     1 buffer (the repeat, now removed)           3
+2     3 buffers                                    4 to 11
+3     21 buffers                                   2 to 8
+4     38 buffers, 66 clock gates                   1 to 17
+5     126 buffers, 273 clock gates                 2 to 22
+6     546 buffers behind gates and at free flops   2 to 16
+===== ============================================ ==============
+
+Trials on the placed tile, each the tree alone with the builder's latency report at SS on estimated
+wires, without derates (``min`` is the earliest register, ``max`` the latest):
+
+============================================================= ============= ======== ========
+settings                                                      min, max (ps) spread   kept
+============================================================= ============= ======== ========
+builder alone, no skew bound                                  214.1, 249.3  35.3     base
+root repeat removed                                           193.9, 234.9  40.9     yes
+root repeat and the next level removed                        169.5, 280.6  111.0    no
+root repeat removed, buffers behind gates removed, ICGx2      178.2, 252.8  74.6     no
+root repeat removed, buffers behind gates removed, ICGx4      176.9, 230.1  53.2     no
+root repeat removed, clusters of 16 within 25 um              193.0, 245.0  52.0     no
+root repeat removed, clusters of 10 within 20 um              209.1, 248.3  39.2     no
+root repeat removed, buffers at most 40 um apart              188.8, 230.9  42.1     no
+============================================================= ============= ======== ========
+
+Taking out more than the repeat leaves a few buffers driving the whole tile, or a gate driving its
+registers alone, and the spread grows past the 35 ps budget. On the routed tile, sign-off
+(``signoff run signoff/attn_tile.toml``, whole run) reads a mean register arrival of 198.2 ps at SS
+against 224.9 ps before, with 30.8 ps of spread, so the tile is still 18 ps over the plan's 180 ps.
+Meeting it would take a tree with about four stages from the pin (root, a level of about ten buffers,
+leaf buffers, the gate), built by the flow's own script and balanced by hand against the free
+registers, which this pass has not done.
+
 Clock gate enables and ``tile_id``
 ----------------------------------
 
