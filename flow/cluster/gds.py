@@ -48,5 +48,9 @@ for cell in list(design.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-design.write(out)
+# No time stamps, so the same DEF always gives the same file.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+design.write(out, save)
 print(f"gds: wrote {out} with top cell {top.name}")
