@@ -187,6 +187,11 @@ margin                                         35 ps        20 ps
 total                                          595 ps       100 ps
 ============================================== ============ ==========
 
+The routed tile misses its part: its registers see the clock 198 ps after the pin at SS on average
+(sign-off of the tile), 18 ps over the 180 ps, with 31 ps of skew. The trunk to the tile pins takes
+about 304 ps, so the cluster's insertion delay is 527 ps at SS and its skew 41 ps, inside the limits
+(the run record "Tile clock tree" has the trials, "Second sign-off" the figures).
+
 Leaf gates come from synthesis, and the test enable of every clock gate is ``scan_en``. The clock tree
 stage (``flow/cluster/cts.tcl``) builds ``clk_core`` in three parts.
 

@@ -108,3 +108,30 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 beyond stock
      - 11,251 cells, 1,726 um2, 54.7 mW
+   * - ``tile_clock_tree.rst``, second tree
+     - tile
+     - clock tree with OpenROAD's options, root repeat removed, to GDS
+     - +8.4 (routed)
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0 (router)
+     - 31,875 cells, hold buffers 5.07% (route stage)
+   * - ``second_signoff.rst``, tile
+     - tile
+     - SIGNOFF PASS
+     - +11.3
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 31,517 cells, 5,091 um2, 4.64 mW
+   * - ``second_signoff.rst``, top
+     - top
+     - SIGNOFF PASS
+     - +89.1
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 beyond stock
+     - 10,988 cells, 1,727 um2, 91.9 mW with the tiles
