@@ -119,9 +119,15 @@ same routed top (``--only parasitics``), which the whole run above then extracte
 Clean rebuild
 -------------
 
-``make signoff`` from a clean clone of the repository, with an empty build folder:
+``make signoff`` from a clean clone of the repository at commit e37b4ad, with an empty
+build folder and 8 threads a tool: 72 minutes from synthesis to the last own check, exit status 0.
 
-its first clean run (``make signoff`` on this record's first commit) gave the tile SIGNOFF PASS, with
-the record check comparing its figures to ``runs/signoff.csv``, and the tile's GDS, DEF and timing
-views came out byte for byte as in the working build. The rest of that run is recorded below once it
-ends.
+- Tile: **SIGNOFF PASS**, 27 checks passed, with record comparing its 18 figures to
+  ``runs/signoff.csv``.
+- Top: **SIGNOFF PASS**, 30 checks passed, levels and record among them.
+- Own checks, each with its self-test failing as expected on its damaged input: flat timing +30.5 ps
+  setup and +10.1 ps hold, insertion 527.3/390.0/310.8 ps and skew 41.0/32.4/30.1 ps at SS/TT/FF,
+  idle power 5.46%, scan shift, cell mix, tile links and four-state reset, all with the figures above.
+- The rebuilt tile GDS, DEF, netlist, LEF and Liberty views, and the top's DEF and netlist, are byte
+  for byte those of the working build. The top's GDS then still carried time stamps; its merge has
+  written none since.
