@@ -97,7 +97,8 @@ root repeat removed, buffers at most 40 um apart              188.8, 230.9  42.1
 Taking out more than the repeat leaves a few buffers driving the whole tile, or a gate driving its
 registers alone, and the spread grows past the 35 ps budget. On the routed tile, sign-off
 (``signoff run signoff/attn_tile.toml``, whole run) reads a mean register arrival of 198.2 ps at SS
-against 224.9 ps before, with 30.8 ps of spread, so the tile is still 18 ps over the plan's 180 ps.
+against 224.9 ps before, with 30.8 ps of spread, so the tile is still 18 ps over the specification's
+180 ps.
 Meeting it would take a tree with about four stages from the pin (root, a level of about ten buffers,
 leaf buffers, the gate), built by the flow's own script and balanced by hand against the free
 registers, which this pass has not done.

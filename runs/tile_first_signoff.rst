@@ -79,4 +79,4 @@ DRC ran the flow's deck on 36 of the die's 100 windows, and 17,421 markers in 9 
 also break were not judged. LVS traced metal and vias to the cells' pins without extracting devices.
 Hold at FF has 6.7 ps, while flat timing at the top reads hold inside a tile 4 to 6 ps worse, so the
 flat check is where it will show first. The tree's insertion delay at SS (225 ps on average, 238 ps at
-the latest register) is over the plan's 180 ps for the tile, as the clock tree record explains.
+the latest register) is over the specification's 180 ps for the tile, as the clock tree record explains.

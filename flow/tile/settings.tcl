@@ -21,8 +21,8 @@ set place_density 0.68
 
 # clock tree
 # LVT buffers gave the shortest tree of the settings tried. With the root's repeat taken out (cts.tcl)
-# the registers see the clock about 198 ps after the pin at SS, against the plan's 180 (run record
-# "Tile clock tree" has the trials).
+# the registers see the clock about 198 ps after the pin at SS, against the specification's 180 (the
+# run record "Tile clock tree" has the trials).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
