@@ -75,3 +75,9 @@ load_ff = 10
 figure = "block_cycles_over_lanes"
 value = "bench_block_cycles - 4096 / bench_lanes"
 max = 52
+
+# Outline at RTL freeze: the tile outline in two rows of four with channels of at most 10 um, the west
+# column and the east margin (463.158 x 190.080 um).
+[[goal]]
+figure = "die_area_um2"
+max = 88040

@@ -21,3 +21,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: a square core holding the synthesized scan netlist at 58% utilization, on the
+# common grid, with its margin (90.72 x 90.72 um).
+[[goal]]
+figure = "die_area_um2"
+max = 8231
