@@ -147,6 +147,7 @@ module attn_cluster
 
   attn_kv_buffer u_buffer_a (
     .clk                 (clk_core),
+    .rst                 (core_reset),
     .read_enable         (kv_read_enable[0]),
     .read_half           (kv_read_half),
     .read_row            (kv_read_row),
@@ -165,6 +166,7 @@ module attn_cluster
 
   attn_kv_buffer u_buffer_b (
     .clk                 (clk_core),
+    .rst                 (core_reset),
     .read_enable         (kv_read_enable[1]),
     .read_half           (kv_read_half),
     .read_row            (kv_read_row),
@@ -183,6 +185,7 @@ module attn_cluster
 
   attn_query_buffer u_query (
     .clk                (clk_core),
+    .rst                (core_reset),
     .read_enable        (query_read_enable),
     .read_address       (query_read_address),
     .read_data          (query_read_data),

@@ -1,6 +1,7 @@
 // One key/value buffer: two 256x128 SRAMs side by side and their scale SRAM
 module attn_kv_buffer (
   input  logic         clk,
+  input  logic         rst,            // read only by the assertion's guard
 
   // sequencer reads
   input  logic         read_enable,
@@ -56,9 +57,16 @@ module attn_kv_buffer (
     .read_data    (scale_read_data)
   );
 
-  // Unknown enables before reset are let through.
-  no_write_during_read: assert property (@(posedge clk)
-    $isunknown({write_enable, scale_write_enable, read_enable, scale_read_enable})
-    || !((write_enable || scale_write_enable) && (read_enable || scale_read_enable)));
+  // The assertion is judged only after a whole reset, since registers start at random in simulation
+  logic reset_seen;
+
+  attn_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst        (rst),
+    .reset_seen (reset_seen)
+  );
+
+  no_write_during_read: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    !((write_enable || scale_write_enable) && (read_enable || scale_read_enable)));
 
 endmodule

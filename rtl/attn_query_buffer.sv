@@ -1,6 +1,7 @@
 // Query staging SRAM for two query sets and the registers for their scales
 module attn_query_buffer (
   input  logic         clk,
+  input  logic         rst,            // read only by the assertion's guard
 
   // side-channel reads
   input  logic         read_enable,
@@ -43,7 +44,16 @@ module attn_query_buffer (
   assign scale_set = scale_read_set ? scale_set1 : scale_set0;
   assign scale_read_data = scale_set[16*scale_read_row +: 16];
 
-  no_write_during_read: assert property (@(posedge clk)
-    $isunknown({write_enable, read_enable}) || !(write_enable && read_enable));
+  // The assertion is judged only after a whole reset, since registers start at random in simulation
+  logic reset_seen;
+
+  attn_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst        (rst),
+    .reset_seen (reset_seen)
+  );
+
+  no_write_during_read: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    !(write_enable && read_enable));
 
 endmodule

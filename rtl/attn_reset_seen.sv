@@ -1,8 +1,8 @@
-// Tells the assertions of a tile unit when they may be judged; nothing else reads its output, and
-// synthesis removes it. Registers start at random in simulation, and four of them lie on the reset's
-// path from the cluster's pin (the two synchronizer stages, the top's tile reset register and the
-// tile's own), so a random start can look like a short reset. The output rises once the reset has been
-// high on four edges in a row, the shortest reset that the specification allows.
+// Tells an assertion when it may be judged; nothing else reads its output, and synthesis removes it.
+// Registers start at random in simulation, and up to four of them lie on the reset's path from the
+// cluster's pin (the two synchronizer stages, the top's reset register and, in a tile, the tile's own),
+// so a random start can look like a short reset. The output rises once the reset has been high on four
+// edges in a row, the shortest reset that the specification allows.
 module attn_reset_seen (
   input  logic clk,
   input  logic rst,
