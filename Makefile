@@ -165,8 +165,8 @@ $(TILE_FINAL)/attn_tile.odb: $(TILE)/finish.stamp
 $(TILE_FINAL)/attn_tile.def $(TILE_FINAL)/attn_tile.v $(TILE_FINAL)/attn_tile.spef $(TILE_FINAL)/attn_tile.sdc: \
   $(TILE_FINAL)/attn_tile.odb
 
-$(TILE_FINAL)/attn_tile.gds: $(TILE_FINAL)/attn_tile.def flow/tile/stream_gds.py
-	$(KLAYOUT_PYTHON) flow/tile/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top attn_tile \
+$(TILE_FINAL)/attn_tile.gds: $(TILE_FINAL)/attn_tile.def flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top attn_tile \
 	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS)) $(addprefix --gds ,$(SC_GDS)) --out $@.part > $(TILE)/logs/6_gds.log 2>&1 \
 	  || { tail -5 $(TILE)/logs/6_gds.log; exit 1; }
 	mv -f $@.part $@

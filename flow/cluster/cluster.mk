@@ -125,13 +125,14 @@ $(TOP)/final/attn_cluster.odb $(TOP)/final/attn_cluster.v $(TOP)/final/attn_clus
 
 # GDS: the routed DEF streamed with the platform's layer map, with the kit's cells and the tile's own
 # GDS merged in. The SRAMs have no layout in the kit and stay black boxes.
-KIT_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 TILE_GDS := $(TILE)/final/attn_tile.gds
 
-$(TOP)/final/attn_cluster.gds: $(TOP)/final/attn_cluster.def $(TILE_GDS) flow/cluster/gds.py
-	klayout -zz -r flow/cluster/gds.py -rd def_file=$< -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs='$(abspath $(TOP_LEFS))' -rd cells='$(KIT_GDS)' -rd blocks='$(TILE_GDS)' \
-	  -rd allow_empty='fakeram.*' -rd out=$@ > $(TOP)/logs/6_gds.log 2>&1 || { tail $(TOP)/logs/6_gds.log; exit 1; }
+$(TOP)/final/attn_cluster.gds: $(TOP)/final/attn_cluster.def $(TILE_GDS) flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top attn_cluster \
+	  $(addprefix --lef ,$(abspath $(TOP_LEFS))) $(addprefix --gds ,$(SC_GDS)) --block $(TILE_GDS) \
+	  --allow-empty 'fakeram.*' --out $@.part > $(TOP)/logs/6_gds.log 2>&1 || { tail $(TOP)/logs/6_gds.log; exit 1; }
+	mv $@.part $@
 	tail -1 $(TOP)/logs/6_gds.log
 
 # picture of the routed top for the documents
