@@ -38,6 +38,11 @@ for {set chain 0} {$chain < 34} {incr chain} {
   lappend core_in [get_ports "scan_in\[$chain\]"]
   lappend core_out [get_ports "scan_out\[$chain\]"]
 }
+# scan_in[32] and scan_in[33] feed the lockup latches that head the top's two chains. The latch opens
+# at the falling edge, just as these bits arrive, so the timer borrows their lateness from the latch
+# (about 250 ps at SS) and reports a setup slack of exactly 0 on them at every corner. That zero is
+# right by construction: the borrowed time is charged to the latch's path to the first flop of its
+# chain, which captures a whole period later and has more than 9 ns to spare.
 set_input_delay {*}$core -max 5000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 5000 $core_out
