@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and ha
 requirements and the plan. They worked concrete cases through it and reported faults that they could
 show. A second reading of the plan later added three cases (rows 12 to 14). The table keeps each
 failing case, its severity, the fix that went into the specification, and the test or run that
-covers it. The last column says whether that test has run and passed on the current design. "Passes" means that every bench run passed in ``signoff run --only bench`` at both levels.
+covers it. The last column says whether that test has run and passed on the current design, in the
+whole sign-off runs of both levels and the project's checks on the final files that the README's
+results table names.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +28,9 @@ covers it. The last column says whether that test has run and passed on the curr
        no reset.
      - model check ``test_first_block_select``; bench run ``specials`` (overflowing group, then a
        clean group); gate simulation from all ones in the sign-off gatesim check
-     - model check and bench pass; gate simulation not run yet
+     - passes: the model check, the bench, and the sign-off gatesim check, which runs every bench
+       run on the synthesized and the final netlist of both levels from all ones and from three
+       random starts
    * - 2
      - The results SRAM holds one group and the drain cannot stall. With two-block groups and the
        result port stalled for 300 cycles, the next drain overwrote unread rows.
@@ -85,22 +89,25 @@ covers it. The last column says whether that test has run and passed on the curr
        cell area against the 8% target.
      - medium
      - The SRAM wrappers launch from falling-edge flops, which gives about 500 ps of hold margin.
-     - hold-buffer script at the top, hold at FF in sign-off
-     - not run yet
+     - the cell-mix check at both levels, hold at FF in sign-off
+     - passes: hold buffers are 4.74% of the tile's and 6.53% of the top's cell area (limit 8%), and
+       sign-off's hold slack at FF is +2.2 ps at the tile and +10.1 ps at the top
    * - 10
      - About 6,500 scan flops in an 86 um tile left 0.089 um2 for each other cell against about 0.11.
      - medium
      - The tile is sized from the first synthesized scan netlist at 58%, and the die is derived again.
-     - first synthesis and floorplan, with the floorplan check
-     - first synthesis and placement done, see the runs table
+     - first synthesis and floorplan, with the floorplan check; sign-off of the routed tile
+     - passes: the 90.72 um tile holds 31,517 cells at 64.9% of its core after the tree and all
+       repairs, and sign-off finds no DRC marker in it beyond those that stock blocks also have
    * - 11
      - Channel rows are about 6 um long, and the tap command skips rows under 14 um, so seven root
        gates broke the 30 um tap rule.
      - medium
      - Taps are placed by script in every channel row that can hold a cell, and the floorplan check
        counts them.
-     - ``signoff run --early`` at the top (tap rule), top placement
-     - top placement and ``--early`` pass, see the runs table
+     - ``signoff run --early`` at the top (tap rule), the channel check, sign-off of the routed top
+     - passes: the taps are placed by script, and sign-off's layout checks and the channel check
+       pass on the final layout
    * - 12
      - A one-block group passed the "results buffer empty" test one cycle after the previous group's
        last value beat, because that group's first result word is written only about 35 cycles
@@ -130,6 +137,8 @@ covers it. The last column says whether that test has run and passed on the curr
 
 The reviewers also recomputed these parts and found them sound: the 52-cycle budget, the accumulator
 read before the next group's write, the K/V, scale and Q capacities, pin counts against tracks, the
-link budget, the SRAM read path and ``LANES`` = 8. They left three points open that were not failing:
+link budget and the SRAM read path, and recomputed ``LANES`` at 8. The design is built with 16 lanes,
+since the first synthesis counted 24,922 tile cells at 16 and 22,832 at 8, and 16 came nearer the
+28,000 estimate (see "Size" in the specification). They left three points open that were not failing:
 the skew plan had no margin (20 ps now), the top's clock path to the far row was close to its budget
 (now on M6 and M7), and the fold needs M3 as well as M5 in the east margin.

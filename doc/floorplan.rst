@@ -174,23 +174,45 @@ Clock plan
 ----------
 
 Insertion delay is at most 595 ps and skew at most 100 ps, from the ``clk_core`` port to every
-register and SRAM clock pin of the cluster at every corner. The budget at SS is:
+register and SRAM clock pin of the cluster at every corner. SS is the corner that binds. The first plan
+gave the tile's own tree 180 ps and the trunk 380 ps. The trunk on M6 and M7 came out 65 ps shorter than
+that, and the tile's tree about 30 ps longer at its latest register (198.2 ps on average against 180),
+since the tree builder reaches the tile's 6,929 registers through seven levels under every option
+tried (run record "Tile clock tree"). The split is therefore
+derived again from the measured figures, and 50 ps moves from the trunk to the tile:
 
 ============================================== ============ ==========
-part                                           insertion    skew
+part (SS)                                      insertion    skew
 ============================================== ============ ==========
-tile tree, from the tile's ``clk_core`` pin    180 ps       35 ps
-top, port through root gate to each tile pin   380 ps       20 ps
+top, port through root gate to each tile pin   330 ps       20 ps
+tile tree, from the pin to its latest register 230 ps       35 ps
 top registers and SRAMs against the tiles'                  25 ps
 mean register arrival
 margin                                         35 ps        20 ps
 total                                          595 ps       100 ps
 ============================================== ============ ==========
 
-The routed tile misses its part: its registers see the clock 198 ps after the pin at SS on average
-(sign-off of the tile), 18 ps over the 180 ps, with 31 ps of skew. The trunk to the tile pins takes
-about 304 ps, so the cluster's insertion delay is 527 ps at SS and its skew 41 ps, inside the limits
-(the run record "Tile clock tree" has the trials, "Second sign-off" the figures).
+The measured figures come from the flat clock check on both levels' final netlists and sign-off's
+parasitics (``make check-flat-clock``, run record "Second sign-off"), with the tile pins timed on the
+top's netlist alone without derating. The tile's tree is the tile pin arrival subtracted from its
+registers' arrivals in the flat check. Tile 4 is the latest at every corner:
+
+========================================== =========== =========== ===========
+measured                                   SS (ps)     TT (ps)     FF (ps)
+========================================== =========== =========== ===========
+tile clock pins (trunk)                    310.8-314.8 228.7-232.0 181.5-184.2
+tile tree, tile 4, earliest to latest      181.7-212.5 135.9-158.0 108.2-126.6
+tile tree, tile 4, mean                    196.3       146.2       117.2
+tile tree alone, mean (tile sign-off)      198.2       145.4       115.5
+top registers and SRAMs                    486.2-524.4 357.6-384.8 280.7-305.2
+cluster insertion (latest register)        527.3       390.0       310.8
+cluster skew                               41.0        32.4        30.1
+========================================== =========== =========== ===========
+
+At SS the trunk uses 314.8 of its 330 ps and the tile's tree 212.5 of its 230 ps, so the cluster
+keeps 67.7 ps against 595 ps, of which the 35 ps margin is the part that no share may take. TT and FF
+scale down with the cells and keep more. The tile alone reads a mean of 198.2 ps at SS because its own
+sign-off drives the pin from a port driver, where the cluster drives it from a root gate 1 um away.
 
 Leaf gates come from synthesis, and the test enable of every clock gate is ``scan_en``. The clock tree
 stage (``flow/cluster/cts.tcl``) builds ``clk_core`` in three parts.
@@ -246,35 +268,21 @@ registers' mean. ``pclk`` gets its own small tree from the tree builder.
 Results
 ~~~~~~~
 
-On the extracted route of the run above, with the tile's registers taken as its pin arrival plus its
-Liberty insertion (midpoints of early and late arrival):
+The flat check (``make check-flat-clock``), on both levels' final netlists and sign-off's parasitics,
+times every one of the 57,899 register and SRAM clock pins of the cluster (run record "Second
+sign-off"; midpoints of early and late arrival):
 
-========================================== ================ ================
-sinks                                      SS (ps)          FF (ps)
-========================================== ================ ================
-tile clock pins                            303.2 to 307.2   177.1 to 179.7
-tile registers                             514.1 to 553.2   298.0 to 323.4
-top registers                              516.3 to 546.2   301.3 to 317.3
-SRAM clock pins                            530.6 to 536.3   308.6 to 313.9
-top against the tiles' mean                -16.2 to +13.7   -8.8 to +7.2
-insertion                                  553.2            323.4
-skew                                       39.1             25.5
-========================================== ================ ================
+====== =========== ======== ===================================================== ==================
+corner insertion   skew     means (top, and the range of the eight tiles)         top against tiles
+====== =========== ======== ===================================================== ==================
+SS     527.3 ps    41.0 ps  508.5 ps, 505.6 to 511.1 ps                           -20.9 to +17.3 ps
+TT     390.0 ps    32.4 ps  373.3 ps, 374.1 to 378.2 ps                           -17.7 to +9.5 ps
+FF     310.8 ps    30.1 ps  294.2 ps, 298.0 to 301.4 ps                           -18.6 to +5.9 ps
+====== =========== ======== ===================================================== ==================
 
-The trunk reaches the tile pins in 304 ps at SS, within its 380 ps, and the eight pins lie within 4 ps
-of each other. These figures rest on the tile's Liberty view for its own tree. The flat check
-(``make check-flat-clock``), on both levels' netlists and sign-off's parasitics, times every one of the
-57,899 register and SRAM clock pins of the cluster:
-
-====== =========== ======== ====================================================
-corner insertion   skew     means (top, and the range of the eight tiles)
-====== =========== ======== ====================================================
-SS     549.8 ps    33.9 ps  533.2 ps, 532.1 to 537.1 ps
-TT     408.4 ps    27.5 ps  392.6 ps, 393.8 to 397.7 ps
-FF     326.5 ps    24.9 ps  310.7 ps, 313.7 to 316.9 ps
-====== =========== ======== ====================================================
-
-The flat timing on the same inputs meets setup at SS by 26.1 ps and hold at FF by 2.0 ps.
+The last column is the top's earliest and latest register or SRAM against the mean of the eight tiles'
+means. The eight tile pins lie within 4.3 ps of each other at SS. The flat timing on the same inputs
+meets setup at SS by 30.5 ps and hold at FF by 10.1 ps.
 
 Scan
 ----

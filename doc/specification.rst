@@ -187,6 +187,37 @@ derate, and figures that rest on them are estimates. Their inputs need about 50 
 wrappers launch address, data, write and enable from falling-edge flops, which gives about 500 ps of
 hold margin without hold buffers. The read data is captured on the rising edge.
 
+Size
+----
+
+The plan estimated 28,000 placed cells for the tile and 11,000 for the top's own logic, about 235,000
+for the cluster. At the first synthesis the tile came to 24,922 cells with 16 lanes and 22,832 with 8
+(run record "Tile first synthesis"), so ``LANES`` is 16, the nearer of the two to 28,000. The final
+layouts (run record "Second sign-off") hold these standard cells, without fill and tap cells:
+
+============================ ========== ========== ==========================
+                             tile       top        cluster (8 tiles and top)
+============================ ========== ========== ==========================
+plan                         28,000     11,000     about 235,000
+synthesis                    26,153     5,934
+kept from synthesis          25,844     5,917
+hold buffers and delay cells 3,055      1,641
+repair buffers               1,259      2,426
+clock tree                   735        348
+port buffers                 621        486
+tie cells, scan buffers      3          170
+final                        31,517     10,988     263,124
+============================ ========== ========== ==========================
+
+The tile ends 3,517 cells over its estimate and the cluster about 28,000 over, almost all of it the
+tiles' hold buffers (8 x 3,055). Of each tile's 3,055, 2,188 drive only scan inputs, on the paths from
+one flop's output to the next flop's scan input that the 6,929 scan flops bring. Scan itself adds no cells, since every
+flop is replaced one for one by its scan version, but it raises the tile's cell area from 4,063 um2 at
+synthesis to 5,091 um2 with the other additions. The top's clock tree counts the delay line, the trunk
+and the SRAM clock buffers, and its repair buffers are mostly on the long nets between the column and
+the tiles. The counts are those of the final DEF files, sorted by the instance names that each step
+gives its cells.
+
 Resets
 ------
 
