@@ -164,7 +164,11 @@ with subnormals kept. At the end of a group l is at least 1, because the block
 that holds the final max adds exactly 1.0 for its max key and every later block
 has r = 1.0. A quotient that rounds above the BF16 range becomes infinity
 without flagging the row. That needs an accumulator word of at least
-(2 - 2^-8) x 2^127.
+(2 - 2^-8) x 2^127. A quotient of exactly (2 - 2^-8) x 2^127 lies halfway
+between the largest BF16 value and 2^128 and rounds to even, which is
+infinity. The bench covers this boundary in group 18 of the corners case,
+where a running sum of 1 + 2^-9 places finite accumulator words one FP32 unit
+below the tie, on it and above it.
 
 NaN rows
 --------

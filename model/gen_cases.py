@@ -363,18 +363,18 @@ def block_max_group(rng):
     return group
 
 
-def weighted_values(target):
-    """E4M3 values v_0 to v_17 with the sum of v_j * 2^-j exactly equal to target."""
+def weighted_values(target, exponents=range(18)):
+    """E4M3 values v_j with the sum of v_j * 2^-exponents[j] exactly equal to target."""
     codes = []
     rest = Fraction(target)
-    for key in range(18):
-        wanted = abs(rest) * 2 ** key
+    for exponent in exponents:
+        wanted = abs(rest) * 2 ** exponent
         units = max((units for units in E4M3_MAGNITUDES if Fraction(units, 512) <= wanted), default=0)
         code = E4M3_BY_UNITS[units] | (0x80 if units and rest < 0 else 0)
         codes.append(code)
-        rest -= e4m3_value(code) / 2 ** key
+        rest -= e4m3_value(code) / 2 ** exponent
     if rest:
-        raise ValueError(f"{target} is not a weighted sum of 18 E4M3 values")
+        raise ValueError(f"{target} is not a weighted sum of {len(codes)} E4M3 values")
     return codes
 
 
@@ -421,6 +421,38 @@ def tie_targets():
     return targets
 
 
+BF16_LARGEST = (2 - Fraction(1, 128)) * Fraction(2) ** 127
+BF16_OVERFLOW = (2 - Fraction(1, 256)) * Fraction(2) ** 127
+OVERFLOW_EXPONENTS = [0, 10, 11, 12, 13, 14, 15, 16, 17, 17]
+
+
+def overflow_targets():
+    """Words around (2 - 2^-17) x 2^127, which divided by 1 + 2^-9 is exactly the BF16 overflow tie."""
+    tie = 2 - Fraction(1, 1 << 17)
+    ulp = Fraction(1, 1 << 23)
+    values = [tie, tie - ulp, tie + ulp, 2 - ulp, -tie, -(tie - ulp), 2 - Fraction(1, 256)]
+    return [(254, value * Fraction(2) ** 127) for value in values]
+
+
+def overflow_group(rng):
+    """One block whose quotients meet the top of the BF16 range without a NaN event.
+
+    Key 0 has p = 1, keys 1 to 9 have p = 2^-10 to 2^-17 and 2^-17 again, and the
+    other keys requantize to 0, so the running sum is exactly 1 + 2^-9. A V scale
+    of 2^127 then puts finite accumulator words just below, at and above
+    (2 - 2^-8) x 2^127 times the running sum.
+    """
+    group = selector_group(rng, 1)
+    block = group.blocks[0]
+    for key in range(BLOCK_KEYS):
+        set_score(block, key, -OVERFLOW_EXPONENTS[key] if key < len(OVERFLOW_EXPONENTS) else -20)
+    for dim, (scale, value) in enumerate(overflow_targets()):
+        block.values[dim][:len(OVERFLOW_EXPONENTS)] = weighted_values(value / Fraction(2) ** (scale - 127),
+                                                                      OVERFLOW_EXPONENTS)
+        block.value_scales[dim] = scale
+    return group
+
+
 def saturated_query_group(rng):
     """A random group whose query elements are all 448 or -448, so every lane of every tile sees 448."""
     group = random_group(rng, [1.0])
@@ -431,11 +463,12 @@ def saturated_query_group(rng):
 
 
 def case_corners(seed):
-    """Numeric corners, each checked by check_corners. The fifteen last groups walk a low bit
-    through every accumulator word."""
+    """Numeric corners, each checked by check_corners. Groups 3 to 17 walk a low bit through every
+    accumulator word, and the last group divides up to the BF16 overflow."""
     rng = random.Random(seed)
     groups = [saturated_query_group(rng), block_max_group(rng), halving_group(rng, tie_targets())]
     groups += [halving_group(rng, low_bit_targets(rotation)) for rotation in range(15)]
+    groups.append(overflow_group(rng))
     return groups, [{} for _ in groups]
 
 
@@ -514,6 +547,19 @@ def check_corners(groups, traces):
                 if word >> bit & 1 and bf16_divide(word & ~(1 << bit), row.running_sum) != quotient:
                     found.add(f"accumulator word {dim} bit {bit} decides a rounding")
             exact = fp32_fraction(word) / fp32_fraction(row.running_sum)
+
+            # quotients at the BF16 overflow, from finite words and an unflagged row
+            if abs(exact) > BF16_LARGEST:
+                sign = "negative" if word >> 31 else "positive"
+                next_quotient = (abs(fp32_fraction(word)) + Fraction(2) ** 104) / fp32_fraction(row.running_sum)
+                infinite = quotient & 0x7FFF == 0x7F80 and not row.nan
+                if abs(exact) == BF16_OVERFLOW and infinite:
+                    found.add(f"quotient tie at the BF16 overflow rounds to infinity, {sign}")
+                if abs(exact) > BF16_OVERFLOW and infinite:
+                    found.add("quotient above the BF16 overflow gives infinity")
+                if abs(exact) < BF16_OVERFLOW <= next_quotient and quotient & 0x7FFF == 0x7F7F and not row.nan:
+                    found.add(f"quotient one word below the BF16 overflow stays finite, {sign}")
+                continue
             kind = "subnormal" if 0 < abs(exact) < Fraction(2) ** -126 else "normal"
             tie = bf16_tie(exact)
             if tie < 0:
@@ -523,12 +569,15 @@ def check_corners(groups, traces):
 
     wanted = ({"query elements of 448 in every lane", "score add of a normal and a subnormal part",
                "score add of parts 25 to 27 binades apart", "normal quotient tie rounded toward zero",
-               "subnormal quotient tie rounded toward zero", "inexact subnormal quotient"}
+               "subnormal quotient tie rounded toward zero", "inexact subnormal quotient",
+               "quotient above the BF16 overflow gives infinity"}
               | {f"accumulator word {dim} bit {bit} decides a rounding"
                  for dim in range(HEAD_DIM) for bit in range(15)}
               | {f"{corner}, {sign}" for sign in ("positive", "negative")
                  for corner in ("score add tie sets the block scale",
-                                "later near-equal score below the block max")})
+                                "later near-equal score below the block max",
+                                "quotient tie at the BF16 overflow rounds to infinity",
+                                "quotient one word below the BF16 overflow stays finite")})
     if wanted - found:
         missing = sorted(wanted - found)
         raise RuntimeError(f"corners case misses {len(missing)} corners: {', '.join(missing[:6])}")

@@ -179,6 +179,16 @@ class Fp32Test(unittest.TestCase):
         self.assertEqual(bf16_divide(0x00000001, FP32_ONE), 0x0000)
         self.assertEqual(bf16_divide(0x7F7FFFFF, FP32_ONE), 0x7F80)
 
+    def test_divide_overflow_boundary(self):
+        """Quotients around (2 - 2^-8) x 2^127, where BF16 rounds to infinity."""
+        self.assertEqual(bf16_divide(0x7F7F7FFF, FP32_ONE), 0x7F7F)
+        self.assertEqual(bf16_divide(0x7F7F8000, FP32_ONE), 0x7F80)
+        self.assertEqual(bf16_divide(0xFF7F8000, FP32_ONE), 0xFF80)
+        running_sum = fp32_bits(1 + 2.0 ** -9)
+        self.assertEqual(bf16_divide(0x7F7FFFC0, running_sum), 0x7F80)
+        self.assertEqual(bf16_divide(0x7F7FFFBF, running_sum), 0x7F7F)
+        self.assertEqual(bf16_divide(0x7F7F8000, running_sum), 0x7F7F)
+
 
 class DotTest(unittest.TestCase):
     """The 42-bit window on full cancellation, the smallest subnormals and 32 x 448^2."""
@@ -400,6 +410,21 @@ class RowTest(unittest.TestCase, WordChecks):
         self.assertEqual(rows[3].blocks[0].scores[4] & FP32_NEG_ZERO, FP32_NEG_ZERO)
         for row in range(5):
             self.assertGreater(max(rows[row].blocks[0].quantized[:4]), 0x30)
+
+    def test_bf16_overflow_group(self):
+        """Infinite quotients from finite words leave the row unflagged."""
+        rows = case_data("corners")[2][-1]
+        for trace in rows:
+            self.assertFalse(trace.nan)
+            self.assertEqual(trace.running_sum, fp32_bits(1 + 2.0 ** -9))
+            self.assertFalse(any(fp32_is_inf(word) for word in trace.accumulator))
+            self.assertEqual(trace.results[:7], [0x7F80, 0x7F7F, 0x7F80, 0x7F80, 0xFF80, 0xFF7F, 0x7F7F])
+
+    def test_corner_check_fails_without_a_corner(self):
+        _, groups, traces = case_data("corners")
+        gen_cases.check_corners(groups, traces)
+        with self.assertRaisesRegex(RuntimeError, "BF16 overflow"):
+            gen_cases.check_corners(groups[:-1], traces[:-1])
 
 
 class StreamTest(unittest.TestCase, WordChecks):
