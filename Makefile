@@ -273,6 +273,8 @@ include checks/flat/flat.mk
 # the final files. The tile runs first, since the top's levels check reads the tile's run. A level that
 # fails does not stop the others, and make still ends in failure.
 SIGNOFF_OUT := build/signoff
+# --release for the release bars, under which nothing may stand open
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-levels signoff-tile signoff-top signoff-checks handoff
 signoff:
@@ -281,10 +283,10 @@ signoff:
 signoff-levels: signoff-top
 
 signoff-tile: final-tile views-tile
-	signoff run -j $(THREADS) signoff/attn_tile.toml --out $(SIGNOFF_OUT)/attn_tile
+	signoff run -j $(THREADS) signoff/attn_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/attn_tile
 
 signoff-top: signoff-tile gds-top
-	signoff run -j $(THREADS) signoff/attn_cluster.toml --out $(SIGNOFF_OUT)/attn_cluster
+	signoff run -j $(THREADS) signoff/attn_cluster.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/attn_cluster
 
 signoff-checks: signoff-levels
 	$(MAKE) --keep-going checks check-scan-top check-selftest \
@@ -292,16 +294,4 @@ signoff-checks: signoff-levels
 	  CHECK_TOP_NETLIST=$(TOP)/final/attn_cluster.v CHECK_TOP_DEF=$(TOP)/final/attn_cluster.def
 	$(MAKE) --keep-going check-flat check-flat-selftest FLAT_STAGE=final
 
-# The views that chip integration takes: the top's GDS, netlist, parasitics and constraints, and the
-# tile's abstract, timing views, netlist and parasitics for flat timing.
-HANDOFF := build/handoff
-HANDOFF_FILES := $(TOP)/final/attn_cluster.gds $(TOP)/final/attn_cluster.v $(TOP)/final/attn_cluster.spef \
-  $(TOP)/final/attn_cluster.sdc $(TILE_VIEWS)/attn_tile.lef $(TILE_VIEWS)/attn_tile_ss.lib \
-  $(TILE_VIEWS)/attn_tile_tt.lib $(TILE_VIEWS)/attn_tile_ff.lib $(TILE_FINAL)/attn_tile.gds \
-  $(TILE_FINAL)/attn_tile.v $(TILE_FINAL)/attn_tile.spef constraints/attn_cluster_func.sdc \
-  constraints/attn_cluster_shift.sdc constraints/attn_tile_func.sdc constraints/attn_tile_shift.sdc
-
-handoff: $(HANDOFF_FILES)
-	mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+include flow/handoff.mk

@@ -20,6 +20,8 @@ CHECK_TILE_DEF ?= $(TILE)/3_place.def
 CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
 CHECK_TOP_DEF ?= $(TOP)/3_place.def
 CHECK_TILE_LEF ?= $(TILE_VIEWS)/attn_tile.lef
+CHECK_POWER_CONFIG ?= signoff/attn_cluster.toml
+CHECK_POWER_SOURCES ?= $(TOP)/power_sources.toml
 
 # Typical Liberty of all three threshold voltages gives the cell functions for simulation.
 CHECK_LIBERTY := $(foreach group,SIMPLE AO OA INVBUF SEQ,$(foreach vt,R L SL, \
@@ -35,10 +37,11 @@ expect_failure = $(python_check) checks/expect_failure.py
 
 .PHONY: checks check-fourstate check-fourstate-netlist check-cellmix-tile check-cellmix-top check-tile-links \
   check-scan-tile check-scan-top check-selftest check-fourstate-selftest check-cellmix-selftest \
-  check-tile-links-selftest check-scan-selftest
+  check-tile-links-selftest check-scan-selftest check-power-sources check-power-sources-selftest \
+  update-power-sources ci-power-sources
 
 checks: check-fourstate check-fourstate-netlist check-cellmix-tile check-cellmix-top check-tile-links \
-  check-scan-tile check-scan-top
+  check-scan-tile check-scan-top check-power-sources
 
 # four-state reset
 check-fourstate:
@@ -73,8 +76,22 @@ check-scan-top:
 	  $(addprefix --liberty ,$(CHECK_LIBERTY)) $(addprefix --lef ,$(CHECK_SRAM_LEFS)) \
 	  $(addprefix --model ,$(CHECK_SRAM_MODELS)) --sim '$(check_sim)' --work $(CHECKS)/scan_top
 
+# feed points of the chip grid, as sign-off reads them, against the list that the power grid wrote
+check-power-sources:
+	$(python_check) checks/power_sources.py $(CHECK_POWER_CONFIG) $(CHECK_POWER_SOURCES)
+
+# Copies the grid's list into the sign-off configuration, which is then committed with the change.
+update-power-sources:
+	$(python_check) checks/power_sources.py --update $(CHECK_POWER_CONFIG) $(CHECK_POWER_SOURCES)
+
+# CI compares the lists once the top's power grid is built.
+ci-steps: ci-power-sources
+ci-power-sources: pdn-top
+	$(MAKE) check-power-sources
+
 # self-tests, each on a bad input
-check-selftest: check-fourstate-selftest check-cellmix-selftest check-tile-links-selftest check-scan-selftest
+check-selftest: check-fourstate-selftest check-cellmix-selftest check-tile-links-selftest check-scan-selftest \
+  check-power-sources-selftest
 
 # The RTL copy loses the reset of the TLAST register, which then stays unknown while the port is idle.
 check-fourstate-selftest:
@@ -125,3 +142,16 @@ check-scan-selftest:
 	    $(addprefix --liberty ,$(CHECK_LIBERTY)) --sim '$(check_sim)' --work $(CHECK_SELFTEST)/scan_$$fault \
 	  || exit 1; \
 	done
+
+# The committed list stands in for the grid's, so the unchanged configuration must pass, and a copy with
+# one VSS point moved 10 um north must not.
+check-power-sources-selftest:
+	mkdir -p $(CHECK_SELFTEST)
+	grep '^sources\.' $(CHECK_POWER_CONFIG) > $(CHECK_SELFTEST)/power_sources_grid.toml
+	$(python_check) checks/power_sources.py $(CHECK_POWER_CONFIG) $(CHECK_SELFTEST)/power_sources_grid.toml
+	sed '/^sources\.VSS/ s/\["M7", 245\.000, 90\.000\]/["M7", 245.000, 100.000]/' $(CHECK_POWER_CONFIG) \
+	  > $(CHECK_SELFTEST)/power_sources_moved.toml
+	! cmp -s $(CHECK_POWER_CONFIG) $(CHECK_SELFTEST)/power_sources_moved.toml
+	$(expect_failure) $(CHECK_SELFTEST)/power_sources_moved.log 'VSS differs .* 1 missing, 1 not on the grid' \
+	  $(python_check) checks/power_sources.py $(CHECK_SELFTEST)/power_sources_moved.toml \
+	  $(CHECK_SELFTEST)/power_sources_grid.toml

@@ -98,7 +98,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is added in the layout: flops become scan flops after the floorplan and every clock gate's test enable joins scan_en, the top's three chains are stitched after placement, and each tile's chains are wired from its scan_out pins to the top's scan_out ports, which the RTL ties low"
 
-# Feed points of the chip grid, every 20 um along each M7 strap, as the power grid script lists them.
+# Feed points of the chip grid, every 20 um along each M7 strap. Generated: the power grid stage
+# (make pdn-top) writes them to build/attn_cluster/power_sources.toml, make update-power-sources copies
+# them here, and make check-power-sources fails while the two lists differ.
 [power]
 mode = "func"
 sources.VDD = [["M7", 15.000, 10.000], ["M7", 15.000, 30.000], ["M7", 15.000, 50.000], ["M7", 15.000, 70.000], ["M7", 15.000, 90.000], ["M7", 15.000, 110.000], ["M7", 15.000, 130.000], ["M7", 15.000, 150.000], ["M7", 15.000, 170.000], ["M7", 35.000, 10.000], ["M7", 35.000, 30.000], ["M7", 35.000, 50.000], ["M7", 35.000, 70.000], ["M7", 35.000, 90.000], ["M7", 35.000, 110.000], ["M7", 35.000, 130.000], ["M7", 35.000, 150.000], ["M7", 35.000, 170.000], ["M7", 55.000, 10.000], ["M7", 55.000, 30.000], ["M7", 55.000, 50.000], ["M7", 55.000, 70.000], ["M7", 55.000, 90.000], ["M7", 55.000, 110.000], ["M7", 55.000, 130.000], ["M7", 55.000, 150.000], ["M7", 55.000, 170.000], ["M7", 75.000, 10.000], ["M7", 75.000, 30.000], ["M7", 75.000, 50.000], ["M7", 75.000, 70.000], ["M7", 75.000, 90.000], ["M7", 75.000, 110.000], ["M7", 75.000, 130.000], ["M7", 75.000, 150.000], ["M7", 75.000, 170.000], ["M7", 95.000, 10.000], ["M7", 95.000, 30.000], ["M7", 95.000, 50.000], ["M7", 95.000, 70.000], ["M7", 95.000, 90.000], ["M7", 95.000, 110.000], ["M7", 95.000, 130.000], ["M7", 95.000, 150.000], ["M7", 95.000, 170.000], ["M7", 115.000, 10.000], ["M7", 115.000, 30.000], ["M7", 115.000, 50.000], ["M7", 115.000, 70.000], ["M7", 115.000, 90.000], ["M7", 115.000, 110.000], ["M7", 115.000, 130.000], ["M7", 115.000, 150.000], ["M7", 115.000, 170.000], ["M7", 135.000, 10.000], ["M7", 135.000, 30.000], ["M7", 135.000, 50.000], ["M7", 135.000, 70.000], ["M7", 135.000, 90.000], ["M7", 135.000, 110.000], ["M7", 135.000, 130.000], ["M7", 135.000, 150.000], ["M7", 135.000, 170.000], ["M7", 155.000, 10.000], ["M7", 155.000, 30.000], ["M7", 155.000, 50.000], ["M7", 155.000, 70.000], ["M7", 155.000, 90.000], ["M7", 155.000, 110.000], ["M7", 155.000, 130.000], ["M7", 155.000, 150.000], ["M7", 155.000, 170.000], ["M7", 175.000, 10.000], ["M7", 175.000, 30.000], ["M7", 175.000, 50.000], ["M7", 175.000, 70.000], ["M7", 175.000, 90.000], ["M7", 175.000, 110.000], ["M7", 175.000, 130.000], ["M7", 175.000, 150.000], ["M7", 175.000, 170.000], ["M7", 195.000, 10.000], ["M7", 195.000, 30.000], ["M7", 195.000, 50.000], ["M7", 195.000, 70.000], ["M7", 195.000, 90.000], ["M7", 195.000, 110.000], ["M7", 195.000, 130.000], ["M7", 195.000, 150.000], ["M7", 195.000, 170.000], ["M7", 215.000, 10.000], ["M7", 215.000, 30.000], ["M7", 215.000, 50.000], ["M7", 215.000, 70.000], ["M7", 215.000, 90.000], ["M7", 215.000, 110.000], ["M7", 215.000, 130.000], ["M7", 215.000, 150.000], ["M7", 215.000, 170.000], ["M7", 235.000, 10.000], ["M7", 235.000, 30.000], ["M7", 235.000, 50.000], ["M7", 235.000, 70.000], ["M7", 235.000, 90.000], ["M7", 235.000, 110.000], ["M7", 235.000, 130.000], ["M7", 235.000, 150.000], ["M7", 235.000, 170.000], ["M7", 255.000, 10.000], ["M7", 255.000, 30.000], ["M7", 255.000, 50.000], ["M7", 255.000, 70.000], ["M7", 255.000, 90.000], ["M7", 255.000, 110.000], ["M7", 255.000, 130.000], ["M7", 255.000, 150.000], ["M7", 255.000, 170.000], ["M7", 275.000, 10.000], ["M7", 275.000, 30.000], ["M7", 275.000, 50.000], ["M7", 275.000, 70.000], ["M7", 275.000, 90.000], ["M7", 275.000, 110.000], ["M7", 275.000, 130.000], ["M7", 275.000, 150.000], ["M7", 275.000, 170.000], ["M7", 295.000, 10.000], ["M7", 295.000, 30.000], ["M7", 295.000, 50.000], ["M7", 295.000, 70.000], ["M7", 295.000, 90.000], ["M7", 295.000, 110.000], ["M7", 295.000, 130.000], ["M7", 295.000, 150.000], ["M7", 295.000, 170.000], ["M7", 315.000, 10.000], ["M7", 315.000, 30.000], ["M7", 315.000, 50.000], ["M7", 315.000, 70.000], ["M7", 315.000, 90.000], ["M7", 315.000, 110.000], ["M7", 315.000, 130.000], ["M7", 315.000, 150.000], ["M7", 315.000, 170.000], ["M7", 335.000, 10.000], ["M7", 335.000, 30.000], ["M7", 335.000, 50.000], ["M7", 335.000, 70.000], ["M7", 335.000, 90.000], ["M7", 335.000, 110.000], ["M7", 335.000, 130.000], ["M7", 335.000, 150.000], ["M7", 335.000, 170.000], ["M7", 355.000, 10.000], ["M7", 355.000, 30.000], ["M7", 355.000, 50.000], ["M7", 355.000, 70.000], ["M7", 355.000, 90.000], ["M7", 355.000, 110.000], ["M7", 355.000, 130.000], ["M7", 355.000, 150.000], ["M7", 355.000, 170.000], ["M7", 375.000, 10.000], ["M7", 375.000, 30.000], ["M7", 375.000, 50.000], ["M7", 375.000, 70.000], ["M7", 375.000, 90.000], ["M7", 375.000, 110.000], ["M7", 375.000, 130.000], ["M7", 375.000, 150.000], ["M7", 375.000, 170.000], ["M7", 395.000, 10.000], ["M7", 395.000, 30.000], ["M7", 395.000, 50.000], ["M7", 395.000, 70.000], ["M7", 395.000, 90.000], ["M7", 395.000, 110.000], ["M7", 395.000, 130.000], ["M7", 395.000, 150.000], ["M7", 395.000, 170.000], ["M7", 415.000, 10.000], ["M7", 415.000, 30.000], ["M7", 415.000, 50.000], ["M7", 415.000, 70.000], ["M7", 415.000, 90.000], ["M7", 415.000, 110.000], ["M7", 415.000, 130.000], ["M7", 415.000, 150.000], ["M7", 415.000, 170.000], ["M7", 435.000, 10.000], ["M7", 435.000, 30.000], ["M7", 435.000, 50.000], ["M7", 435.000, 70.000], ["M7", 435.000, 90.000], ["M7", 435.000, 110.000], ["M7", 435.000, 130.000], ["M7", 435.000, 150.000], ["M7", 435.000, 170.000], ["M7", 455.000, 10.000], ["M7", 455.000, 30.000], ["M7", 455.000, 50.000], ["M7", 455.000, 70.000], ["M7", 455.000, 90.000], ["M7", 455.000, 110.000], ["M7", 455.000, 130.000], ["M7", 455.000, 150.000], ["M7", 455.000, 170.000]]

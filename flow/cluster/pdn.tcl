@@ -44,7 +44,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # feed points
-# The sign-off configuration lists the chip grid's feed points, one every 20 um along each M7 strap.
+# The sign-off configuration lists the chip grid's feed points, one every 20 um along each M7 strap
+# and at least 10 um inside the die, since a chip strap on the edge itself would feed two clusters.
 # They are written out here, from the straps as built, for that list.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,7 +62,7 @@ foreach net_name {VDD VSS} {
   }
   set points {}
   foreach x [lsort -real -unique $straps] {
-    for {set y 10.0} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + 20.0}]} {
+    for {set y 10.0} {$y <= [$die yMax] / double($dbu) - 10.0} {set y [expr {$y + 20.0}]} {
       lappend points [format {["M7", %.3f, %.3f]} $x $y]
     }
   }

@@ -1,0 +1,102 @@
+# Hand-off to chip integration and the release, included at the end of the Makefile
+
+HANDOFF ?= build/handoff
+RELEASE ?= build/release
+TOP_FINAL := $(TOP)/final
+TOP_VIEWS ?= $(TOP)/views
+TIMER ?= sta -no_splash -exit
+OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+# ---------------------------------------------------------------- cluster views
+# The cluster's own abstract, Liberty and SDC, for a chip that places 32 clusters. Every view is
+# written from the routed database, or its DEF, and the SPEF that the finish stage wrote.
+top_view_env = IN_DB=$(TOP_FINAL)/attn_cluster.odb IN_SPEF=$(TOP_FINAL)/attn_cluster.spef
+top_view_libs = $(LIBS_$(call upper,$(1))) $(SRAM_LIBS) $(TILE_VIEWS)/attn_tile_$(1).lib
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/attn_cluster.lef $(TOP_VIEWS)/attn_cluster_ss.lib $(TOP_VIEWS)/attn_cluster_ff.lib \
+  $(TOP_VIEWS)/attn_cluster_func.sdc $(TOP_VIEWS)/attn_cluster_shift.sdc
+
+$(TOP_VIEWS)/views.stamp: $(TOP_FINAL)/attn_cluster.odb $(TOP_FINAL)/attn_cluster.def $(TOP_FINAL)/attn_cluster.spef \
+  $(TOP_FINAL)/attn_cluster.v flow/cluster/views.tcl flow/cluster/write_sdc.tcl flow/cluster/sdc_reads.tcl $(TOP_SDC) \
+  $(TOP_SHIFT_SDC) $(TILE_VIEWS)/attn_tile_ss.lib $(TILE_VIEWS)/attn_tile_ff.lib FORCE
+	$(call stamp,$(LIBS_SS) $(LIBS_FF) $(SRAM_LIBS))
+
+$(TOP_VIEWS)/attn_cluster.lef: $(TOP_VIEWS)/views.stamp
+	mkdir -p $(TOP_VIEWS)/logs
+	$(top_view_env) VIEW=lef OUT_VIEW=$@ \
+	  $(call pnr_stage,flow/cluster/views.tcl,$(TOP_VIEWS)/logs/views_lef.log)
+	$(PNR_LOG_CHECK) $(TOP_VIEWS)/logs/views_lef.log
+
+# Liberty of one corner, from the functional SDC without its port drivers
+$(TOP_VIEWS)/attn_cluster_%.lib: $(TOP_VIEWS)/views.stamp
+	mkdir -p $(TOP_VIEWS)/logs
+	$(top_view_env) VIEW=lib CORNER=$* CLUSTER_LIBS='$(call top_view_libs,$*)' MODE_SDC=$(TOP_SDC) \
+	  LIB_SDC=$(TOP_VIEWS)/logs/views_$*.sdc OUT_VIEW=$@ \
+	  $(call pnr_stage,flow/cluster/views.tcl,$(TOP_VIEWS)/logs/views_$*.log)
+	$(PNR_LOG_CHECK) $(TOP_VIEWS)/logs/views_$*.log
+
+# SDC of one mode as the timer writes it, with every call of the helper resolved, since the chip's timer
+# has no copy of it. The router's timer picked reference registers behind clock gates whose test enable
+# is held high in shift, which OpenSTA leaves unclocked, so 579 endpoints lost their constraints there.
+# OpenROAD writes it instead, from the routed DEF (tools/logs/views_cluster_sdc.txt).
+# The written SDC must name none of the helper's procedures, a plain timer must read it without a
+# message, and check_setup and the worst slacks must come out as with the source SDC.
+sdc_reads = CLUSTER_LIBS='$(call top_view_libs,ss)' IN_NETLIST=$(TOP_FINAL)/attn_cluster.v \
+  IN_SPEF=$(TOP_FINAL)/attn_cluster.spef $(TIMER) flow/cluster/sdc_reads.tcl
+sdc_figures = grep -E '^(Warning: There are|tns|wns|worst slack)' $(1)
+
+$(TOP_VIEWS)/attn_cluster_%.sdc: $(TOP_VIEWS)/views.stamp constraints/attn_cluster_%.sdc
+	mkdir -p $(TOP_VIEWS)/logs
+	IN_DEF=$(TOP_FINAL)/attn_cluster.def IN_SPEF=$(TOP_FINAL)/attn_cluster.spef CLUSTER_LEFS='$(TOP_LEFS)' \
+	  CLUSTER_LIBS_SLOW='$(call top_view_libs,ss)' CLUSTER_LIBS_FAST='$(call top_view_libs,ff)' \
+	  MODE_SDC=constraints/attn_cluster_$*.sdc OUT_SDC=$@.part \
+	  $(OPENROAD) flow/cluster/write_sdc.tcl > $(TOP_VIEWS)/logs/write_sdc_$*.log 2>&1 \
+	  || { tail -5 $(TOP_VIEWS)/logs/write_sdc_$*.log; exit 1; }
+	if grep -nE 'at_mean_arrival|mean_clock_arrival|clock_arrival|sdc\.tcl|^ *source ' $@.part; then \
+	  echo "$@: the written SDC still calls the helper"; exit 1; fi
+	IN_SDC=$@.part $(sdc_reads) > $(TOP_VIEWS)/logs/sdc_reads_$*.log 2>&1
+	grep -q '^sdc: read$$' $(TOP_VIEWS)/logs/sdc_reads_$*.log
+	if sed -n '/^sdc: reading/,/^sdc: read$$/p' $(TOP_VIEWS)/logs/sdc_reads_$*.log | grep -E 'Warning|Error'; then \
+	  echo "$@: the timer did not read it cleanly"; exit 1; fi
+	IN_SDC=constraints/attn_cluster_$*.sdc AFTER_TREE=1 $(sdc_reads) > $(TOP_VIEWS)/logs/sdc_source_$*.log 2>&1
+	diff <($(call sdc_figures,$(TOP_VIEWS)/logs/sdc_source_$*.log)) \
+	  <($(call sdc_figures,$(TOP_VIEWS)/logs/sdc_reads_$*.log))
+	$(call sdc_figures,$(TOP_VIEWS)/logs/sdc_reads_$*.log)
+	mv -f $@.part $@
+
+# ---------------------------------------------------------------- hand-off
+# What chip integration takes, in one folder with its checksums. ASAP7 has one set of extraction rules,
+# so each level has one SPEF, which serves SS, TT and FF alike. The cluster's Liberty comes at SS and
+# FF, and its arcs through the SRAMs rest on their typical-only views.
+HANDOFF_FILES := $(TILE_VIEWS)/attn_tile.lef $(TILE_VIEWS)/attn_tile_ss.lib $(TILE_VIEWS)/attn_tile_tt.lib \
+  $(TILE_VIEWS)/attn_tile_ff.lib $(TILE_FINAL)/attn_tile.v $(TILE_FINAL)/attn_tile.spef $(TILE_FINAL)/attn_tile.gds \
+  $(TOP_FINAL)/attn_cluster.gds $(TOP_FINAL)/attn_cluster.v $(TOP_FINAL)/attn_cluster.spef \
+  $(TOP_VIEWS)/attn_cluster_func.sdc $(TOP_VIEWS)/attn_cluster_shift.sdc $(TOP_VIEWS)/attn_cluster.lef \
+  $(TOP_VIEWS)/attn_cluster_ss.lib $(TOP_VIEWS)/attn_cluster_ff.lib
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF).part
+	mkdir -p $(HANDOFF).part
+	cp $(HANDOFF_FILES) $(HANDOFF).part/
+	cd $(HANDOFF).part && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+	if [ -e $(HANDOFF) ]; then test -f $(HANDOFF)/SHA256SUMS && rm -rf $(HANDOFF); fi
+	mv $(HANDOFF).part $(HANDOFF)
+	ls -l $(HANDOFF)
+
+# ---------------------------------------------------------------- release
+# From a clean checkout: sign-off at both levels with the release bars, where nothing may stand open,
+# the project's own checks, the hand-off, and the inputs of the release record. Each level's figures go
+# into runs/signoff.csv, which is then committed with the record.
+.PHONY: release release-record
+release:
+	git diff --quiet HEAD || { git status --short --untracked-files=no; echo "release: the checkout has changes"; exit 1; }
+	$(MAKE) signoff SIGNOFF_FLAGS='--release --record'
+	$(MAKE) handoff
+	$(MAKE) release-record
+
+release-record:
+	python3 -B flow/release_record.py --signoff $(SIGNOFF_OUT) --handoff $(HANDOFF) --out $(RELEASE) \
+	  --files $(HANDOFF_FILES) -- attn_tile attn_cluster
