@@ -1,0 +1,391 @@
+Integration notes
+=================
+
+The die holds 32 instances of ``attn_cluster``, each a hard block of 463.158 x 190.080 um with every
+signal port on its west edge, its supply pins on M7 and two clocks, ``clk_core`` at 1.0 GHz and
+``pclk`` at 100 MHz. The top level with its eight ``attn_tile`` partitions and eight SRAMs is placed,
+routed and signed off, so the chip sees the cluster as one macro with a fixed clock insertion delay, fixed
+port budgets and a known share of the static IR drop. This page gives what chip integration needs to place,
+power, clock, constrain and test it.
+
+Figures come from the run records named beside them, mostly "Second sign-off", the last whole sign-off
+of both levels, and from the final DEF and LEF of that run. The SRAM views are typical-only, so every
+figure that rests on them (timing through an SRAM, SRAM power, and the IR drop that follows from it) is
+an estimate.
+
+Outline and pins
+----------------
+
+================================= =====================================================================
+item                              value
+================================= =====================================================================
+outline                           463.158 x 190.080 um (88,037 um2), origin at the south-west corner
+placement grid                    8,577 sites of 0.054 um across, 704 rows of 0.27 um high
+layers used                       M1 to M7 (signals M2 to M7, supply straps M1, M2, M5, M6, M7)
+free for chip routing above       M8 and M9
+signal pins                       559, all on M4 at the west edge (x = 0), 0.096 x 0.024 um each
+supply pins                       VDD and VSS on M7 straps over the whole height
+================================= =====================================================================
+
+The ports are grouped near the logic that serves them, and the bits of a group are in order:
+
+================================================ ======= ========== =====================
+group                                            ports   direction  y range (um)
+================================================ ======= ========== =====================
+APB (``apb_*``, ``pclk``, ``presetn``)           90      in, out    147.756 to 186.204
+test, scan and ``core_rst_n``                    73      in, out    116.220 to 147.324
+load port (``s_load_*``)                         264     in, out    76.044 to 107.724
+``clk_core``                                     1       in         95.004
+result port (``m_result_*``)                     131     in, out    2.268 to 70.908
+================================================ ======= ========== =====================
+
+``clk_core`` sits inside the load port group, level with the channel between the tile rows, where the
+cluster's clock trunk starts. ``pclk`` is at y = 185.772 um and ``presetn`` at 186.204 um, the two
+northernmost pins. The full list of ports with their widths is in the section "Ports" of "Cluster
+interface".
+
+The cluster was built and analysed in its own frame (R0). An instance that the chip mirrors (MY) has
+its ports on the east edge and each M7 strap at 463.158 um minus its x, and the chip's feed points have
+to follow the straps.
+
+Power
+-----
+
+The cluster's grid has M1 and M2 rails, M5 and M6 straps, and one M7 strap of each net every 20 um.
+The section "Power grid" of "Floorplan and clocking" gives widths and pitches. The M7 straps are the
+supply pins:
+
+===== ====== ============ ======================= =========================================
+net   layer  width (um)   x of the straps (um)    feed points
+===== ====== ============ ======================= =========================================
+VDD   M7     0.544        15, 35, ... 455 (23)    y = 10, 30, ... 170 on every strap (207)
+VSS   M7     0.544        5, 25, ... 445 (23)     y = 10, 30, ... 170 on every strap (207)
+===== ====== ============ ======================= =========================================
+
+The DEF also lists the ends of the M1 and M2 rails and of the M6 straps at the east and west edges as
+shapes of the supply pins. The grid was analysed with its feed on M7 only.
+
+Sign-off analysed the static drop with ideal supplies at the 207 feed points of each net, which the
+sign-off configuration lists from the power grid script's output. The chip grid must therefore connect
+to every M7 strap at these points or more densely, for example with M8 straps at y = 10 + 20k um.
+Fewer or weaker connections raise the cluster's own drop above the figures below.
+
+IR share
+~~~~~~~~
+
+The specification limits the static drop to 2% per rail from the feed point of the chip grid to every
+cell. The cluster's two levels were given 0.5% (tile) and 1.5% (top), and their drops add. At the typical
+supply of 0.70 V:
+
+=================================== ============= =========== ==================================
+part                                drop          mV          source
+=================================== ============= =========== ==================================
+specification, per rail             2.00%         14.0
+tile, from its M5 straps            0.07%         0.48        run record "Second sign-off"
+top, from the M7 feed points        1.24%         8.7         run record "Second sign-off" (VDD)
+cluster, both levels added          1.31%         9.2
+left to the chip grid               0.69%         4.8
+=================================== ============= =========== ==================================
+
+The top's figure is the worse of the two rails. Taking the top's 1.24% alone would leave 0.76%
+(5.3 mV), but the tile's drop sits behind the top's, so we recommend the chip grid keep within
+0.69% at every feed point of every cluster.
+
+The drop rests on the workload's power at TT, 91.9 mW for the cluster (run record "Second sign-off"),
+in which the SRAMs count only their stated figures (5 mW for each 256x128 and 2 mW for each 256x32).
+The 32 clusters together draw about 2.9 W at that activity.
+
+Clocks
+------
+
+============== ========= ========== ========================================================
+port           period    side       notes
+============== ========= ========== ========================================================
+``clk_core``   1,000 ps  west, M4   load port, result port, tiles and the top's core logic
+``pclk``       10,000 ps west, M4   APB registers and chain 34, asynchronous to ``clk_core``
+============== ========= ========== ========================================================
+
+In the scan shift mode both clocks run at 10 ns. Every path between the two clocks is a handshake or a
+synchronizer, so the chip need not relate their phases.
+
+Insertion delay of clk_core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register inside the cluster sees ``clk_core`` at the pin plus the cluster's insertion delay. The
+project's flat check times all 57,899 register and SRAM clock pins of the top and the eight tiles from
+the pin (run record "Second sign-off"):
+
+====== ============ ========== ================= ==================================
+corner latest       skew       earliest          mean of the top's registers
+====== ============ ========== ================= ==================================
+SS     527.3 ps     41.0 ps    486.3 ps          525.7 ps
+TT     390.0 ps     32.4 ps    357.6 ps          379.8 ps
+FF     310.8 ps     30.1 ps    280.7 ps          296.7 ps
+====== ============ ========== ================= ==================================
+
+The earliest arrival is the latest minus the skew. The last column is sign-off's mean clock arrival at
+the top's own registers, which is the reference of every port budget below. The specification's
+limits are 595 ps of insertion, to match the neighbouring clusters, and 100 ps of skew.
+
+``pclk`` has a small tree of its own, about 129 ps at SS and 76 ps at FF from the pin to its registers
+(sign-off's clock figures of the same run). Its 5 ns budgets make this of little weight.
+
+Balancing 32 clusters
+~~~~~~~~~~~~~~~~~~~~~
+
+Every cluster is the same layout, so the 32 insertion delays are equal but for on-chip variation. The
+chip tree should balance the 32 ``clk_core`` pins against each other and treat each pin as a sink that
+is 525.7 ps deep at SS and 296.7 ps deep at FF. The cluster's budgets assume that the register on the
+other side of a port is clocked exactly when the cluster's reference register is. Any difference has to
+come out of the outside share of the budget.
+
+Let t_ref be the chip's arrival at the cluster pin plus the mean in the table above, t_n the arrival at
+the neighbour's register, and d = t_ref - t_n (positive when the neighbour is clocked earlier). For a
+budget B:
+
+- For data into the cluster, the neighbour's clock-to-pin path may take B + d at SS, and its shortest
+  path must be at least d at FF.
+- For data out of the cluster, the wire and the neighbour's setup may take B - d at SS, and the wire must
+  cover the neighbour's hold time minus d at FF.
+
+For example, take the router beside a load port. Suppose the chip tree reaches the cluster pin at
+300 ps and the router's registers at 785 ps at SS, and at 170 ps and 450 ps at FF:
+
+====================================== ===================== =====================
+step                                   SS                    FF
+====================================== ===================== =====================
+cluster reference, pin plus mean       300 + 525.7 = 825.7   170 + 296.7 = 466.7
+router registers                       785.0                 450.0
+d                                      +40.7                 +16.7
+router to ``s_load_tdata``, longest    400 + 40.7 = 440.7
+router to ``s_load_tdata``, shortest                         at least 16.7
+``s_load_tready`` to the router        400 - 40.7 = 359.3
+====================================== ===================== =====================
+
+The cluster's mean insertion grows by a factor of 1.77 from FF to SS (296.7 ps to 525.7 ps). A chip
+tree built from other cells may scale differently, so d has to be worked out at each corner.
+
+Port budgets
+------------
+
+Each port group has a budget that the cluster's constraints give to the outside. Every delay counts from
+the clock at the cluster's reference register (``-reference_pin``), chosen as the register nearest the
+mean arrival at every corner. In the functional mode:
+
+======================================================= ========= ========= ======== =========
+ports                                                   clock     max (ps)  min (ps) direction
+======================================================= ========= ========= ======== =========
+``s_load_tvalid``, ``_tdata``, ``_tuser``, ``_tlast``   clk_core  400       0        in
+``s_load_tready``                                       clk_core  400       0        out
+``m_result_tready``                                     clk_core  450       0        in
+``m_result_tvalid``, ``_tdata``, ``_tlast``             clk_core  450       0        out
+APB inputs (``apb_psel`` to ``apb_pprot``)              pclk      5,000     0        in
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``         pclk      5,000     0        out
+``scan_in[33:0]``, ``scan_out[33:0]``                   clk_core  500       0        both
+``scan_in[34]``, ``scan_out[34]``                       pclk      5,000     0        both
+======================================================= ========= ========= ======== =========
+
+An input delay of 400 ps means that the outside (the neighbour's clock-to-output and the wire) uses up to
+400 ps after the reference edge and the data does not change before it. An output delay of 400 ps means
+that the outside (the wire and the neighbour's setup) needs 400 ps before the next reference edge. The
+load port keeps 400 ps each way because the router that feeds it sits next to the cluster. The result
+port has 450 ps and APB half its period. In the functional mode the scan ports are false paths, since
+``scan_en`` is 0 and nothing that enters at ``scan_in`` is captured, so their delays take no part.
+
+In the shift mode every data and scan port of ``clk_core`` and every APB and chain 34 port of ``pclk``
+gets half the 10 ns period, 5,000 ps in and out, with a minimum of 0.
+
+Besides the budgets, the constraints assume the following outside the cluster:
+
+- every input, the clocks included, is driven by a ``BUFx2_ASAP7_75t_R``,
+- every output drives 10 fF,
+- the clock uncertainty is 30 ps for setup and 8 ps for hold, for both clocks in both modes,
+- on-chip variation is 5% early and late on cells and nets, and 10% on the SRAMs,
+- ``scan_en`` and ``test_mode`` are constant, 0 in the functional mode and 1 in shift,
+- ``core_rst_n`` and ``presetn`` are asynchronous, and only their way to the first synchronizer stage is
+  bounded (1,000 ps from the port, no hold),
+- the crossings between ``pclk`` and ``clk_core`` are bounded to 1,000 ps with no hold check.
+
+A different driver or a larger load needs the cluster's ports timed again. The constraint files are in
+ps and fF.
+
+A neighbour timed on its own can take its constraints straight from these budgets. For the router of the
+example above, the cluster keeps 600 ps of the load port's period from its pin, and the wire between the
+two ports counts against the router:
+
+.. code-block:: tcl
+
+   # router ports facing one cluster's load port (port names and wire delay are examples)
+   set cluster_share [expr {1000 - 400}]
+   set early 40.7
+   set wire 10.0
+   set data [get_ports {to_cluster_tvalid to_cluster_tdata* to_cluster_tuser* to_cluster_tlast}]
+   set ready [get_ports to_cluster_tready]
+   set_output_delay -clock clk_core -max [expr {$cluster_share - $early + $wire}] $data
+   set_output_delay -clock clk_core -min [expr {-$early}] $data
+   set_input_delay -clock clk_core -max [expr {$cluster_share + $early + $wire}] $ready
+   set_input_delay -clock clk_core -min $early $ready
+
+The minimum delays leave the wire out, which is the safe side for hold.
+
+Chip-level timing of the cluster itself should read the hand-off SDC, which names the reference register
+explicitly. The committed constraint files find that register with a helper of the sign-off installation,
+which a chip's tools will not have.
+
+Resets
+------
+
+``core_rst_n`` resets the core domain (load port, buffers' state, sequencer, tiles, collector and result
+port) and ``presetn`` the APB registers. Both are asynchronous and active low, and either may be applied
+alone, at any time and in any order. The cluster needs:
+
+- both clocks running while either reset is low,
+- each reset low for at least four cycles of its own clock, and ``core_rst_n`` also for at least four
+  ``pclk`` cycles (40 ns), so that STATUS and GROUPS follow it,
+- ``test_mode`` and ``scan_en`` at 0 in functional use.
+
+The assertion and the release both pass a two-flop synchronizer. A port's handshake output drops on the
+third edge after the reset falls and the logic behind it is reset on the fourth, so no transfer is taken
+while that logic is in reset. After release, counting the port's clock edges from the first one after the
+reset rises:
+
+================================ =========================================================
+reset released                   first access
+================================ =========================================================
+``core_rst_n``                   the core leaves reset on edge 3 and ``s_load_tready`` rises
+                                 on edge 4. The first load beat is taken on edge 5 at the
+                                 earliest, and beats are dropped until one that starts a group
+``presetn``                      an APB transfer started in the first ``pclk`` cycle sees
+                                 ``apb_pready`` on edge 4 and then completes normally
+================================ =========================================================
+
+A bring-up sequence therefore starts both clocks, holds both resets low for at least 40 ns, releases
+them, writes ``CTRL.ENABLE`` over APB (it reaches the core within three ``clk_core`` cycles) and starts
+loading. ``STATUS.CORE_RESET`` shows the core's reset within three ``pclk`` cycles. An APB reset
+alone clears ``CTRL.ENABLE``, so the next group waits until it is written again. What each reset does
+alone, in mid-traffic, is in the section "Resets" of "Cluster interface".
+
+With ``test_mode`` at 1 both resets bypass their synchronizers and reach the reset logic directly, and
+the tester changes them only while the clocks are stopped.
+
+Scan and test
+-------------
+
+The cluster is full scan with 35 chains. Every flop is a scan flop except the four of the two reset
+synchronizers. The rising-edge flops are ``SDFHx1``, the falling-edge flops of the SRAM wrappers
+``SDFLx1``, and every clock gate, the eight tile root gates included, has ``scan_en`` as its test enable.
+
+============= ========= ========= ===============================================
+signal        func      shift     effect
+============= ========= ========= ===============================================
+``test_mode`` 0         1         bypasses the two reset synchronizers
+``scan_en``   0         1         selects the scan inputs and opens every clock gate
+============= ========= ========= ===============================================
+
+Shift runs at 100 MHz on both clocks. The scan ports get half the period, so the tester changes
+``scan_in`` no earlier than the cluster's reference edge and at most 5 ns after it, and reads
+``scan_out`` 5 ns before the next edge.
+
+==================== ========== =========== =========== ===========================================
+chain                clock      flops       output      source of the length
+==================== ========== =========== =========== ===========================================
+4t, 4t+1, 4t+2       clk_core   1,732 each  true        run record "Tile first placement"
+(tile t = 0 to 7)
+4t+3                 clk_core   1,733       inverted    the same, and the project's scan check
+32                   clk_core   1,227       inverted    "Floorplan and clocking", section "Scan"
+33                   clk_core   1,228       true        the same
+34                   pclk       60          true        the same
+==================== ========== =========== =========== ===========================================
+
+Chain k of tile t runs from ``scan_in[4t+k]`` to the tile and back to ``scan_out[4t+k]`` by wire.
+Chains 32 and 33 hold the top's ``clk_core`` flops (north and south half of the west column) and chain
+34 its ``pclk`` flops. The chains hold 57,947 flops in all and the longest is
+1,733, so a full load takes 1,733 shift cycles (17.3 us at 100 MHz). The project's scan check shifted
+every chain of the final netlists with no error (run record "Second sign-off"), and the output column
+is its report on those netlists.
+
+The scan flops (``SDFHx1`` and ``SDFLx1``) have only a QN output, so every stage inverts the shifted
+bit, and a chain of odd length returns its input inverted. The test program has to take the polarity of
+every flop from the netlist, not from a plain shift register.
+
+Chains 32 and 33 start on falling-edge flops. Because ``scan_in`` gets half the period, new data could
+reach the first falling edge just as it samples. A lockup latch (``scan_lockup_32`` and
+``scan_lockup_33``, ``DLLx1``, open while the clock is low) therefore heads each of them. It takes the
+bit when it closes at the rising edge and holds it for the falling edge, and it adds no shift cycle.
+
+No capture mode is constrained on its own. Capture uses the functional paths, which the functional
+mode times at 1.0 GHz with ``test_mode`` at 0.
+
+Registers
+---------
+
+The APB4 port has five 32-bit registers (CTRL, STATUS, GROUPS, ERROR and ID) at offsets 0x000 to 0x010
+of a 12-bit byte address. Their fields, reset values, error responses and the delays across the clock
+crossing are in the section "APB registers" of "Cluster interface".
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below from a clean checkout, copies them into ``build/handoff`` and
+writes their SHA-256 checksums to ``build/handoff/SHA256SUMS``, so a copy can be checked with
+``sha256sum -c SHA256SUMS`` in that folder. The checksums of the release are in its run record.
+
+============================= ========== ============== ================================================
+file                          level      corner, mode   notes
+============================= ========== ============== ================================================
+``attn_cluster.gds``          cluster                   the tile's GDS merged in, SRAMs as black boxes
+``attn_cluster.v``            cluster                   tiles and SRAMs as instances, no tap or fill
+``attn_cluster.spef``         cluster    every corner   the kit has one set of extraction rules
+``attn_cluster_func.sdc``,    cluster    func, shift    as the timer writes them, reference registers
+``attn_cluster_shift.sdc``                              named, ps and fF
+``attn_cluster.lef``          cluster                   abstract, M1 to M7 obstructed
+``attn_cluster_ss.lib``,      cluster    SS, FF         func mode, arcs through the SRAMs are estimates
+``attn_cluster_ff.lib``
+``attn_tile.lef``             tile                      abstract
+``attn_tile_ss.lib`` and      tile       SS, TT, FF     clock tree paths of ``clk_core`` included
+TT, FF
+``attn_tile.v``,              tile       every corner   for flat timing of the cluster
+``attn_tile.spef``
+``attn_tile.gds``             tile                      as merged into the cluster's GDS
+============================= ========== ============== ================================================
+
+The kit has no layout for the SRAMs, so the cluster's GDS holds them as black boxes, which the SRAMs'
+own layouts have to fill at the chip level.
+
+The written SDC files read in a plain timer without the sign-off installation's helper, and give the
+same unconstrained-endpoint counts and worst slacks as the committed constraints (checked by
+``make handoff``). Their port delays name particular register clock pins of this netlist, so they must
+be written again after any change of the netlist. ``core_rst_n`` and ``presetn`` have no input delay
+and are bounded by ``set_max_delay`` alone. In the shift mode a plain OpenSTA session leaves 4,610
+endpoints untimed, with the written SDC and with the committed one alike, because it passes no clock
+through a clock gate whose test enable is held at 1. Sign-off times those registers.
+
+The cluster's Liberty covers the functional mode. Its arcs come from ``write_timing_model``, which leaves
+out exceptions given with ``-through`` or ``-to``, so the ``scan_out`` ports, a false path in the
+functional mode, are timed in it, on the pessimistic side.
+
+Estimates and what was not checked
+----------------------------------
+
+- The SRAM timing views are typical-only. Their cells carry a derate of 10% instead of 5% at every
+  corner, and every path through them, the cluster's Liberty included, is an estimate.
+- SRAM power is only the stated figure of each macro, so the cluster's power and IR drop are estimates.
+  The activity comes from a simulation without cell delays, so glitch power is left out.
+- Only the static IR drop was analysed, with ideal supplies at the feed points. No dynamic drop was
+  analysed.
+- DRC ran the flow's deck on 188 of the cluster's 940 windows (run record "Second sign-off"), and on 36
+  of the tile's 100 windows in the tile's first sign-off (run record "Tile first sign-off"). Markers of
+  the rules that stock blocks also break (111,127 in the cluster and 17,254 in the tile) were not
+  judged. The SRAMs were checked as their LEF pins only.
+- The kit has no LVS deck. LVS as sign-off ran it traced the GDS's metal and vias to the cells' pins and
+  extracted no devices, and at the cluster level it traced the tiles and SRAMs to their pins only.
+- The kit has no antenna rules, so antennas were not checked.
+- Sign-off used one set of RC rules for the slow and the fast corner, so the SS and FF parasitics carry
+  the same wire capacitance.
+- The cluster's own sign-off timed the tiles through their Liberty views. Flat timing of the top with all
+  eight tiles is the project's own check, and it met setup by 30.5 ps at SS and hold by 10.1 ps at FF
+  (run record "Second sign-off").
+- The tile's tree takes 198.2 ps from its pin at SS on average, over the first plan's 180 ps. The split
+  of the 595 ps was derived again from the measured trunk and tiles (section "Clock plan" of
+  "Floorplan and clocking"), and the cluster's 527.3 ps keeps 67.7 ps of it.
+- Only the R0 orientation was built and checked.
