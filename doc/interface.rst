@@ -176,7 +176,8 @@ when the cluster is idle out of reset.
 
 STATUS, GROUPS and ``ERROR.LOAD`` come from the core through a request and acknowledge handshake
 that repeats every three or four ``pclk`` cycles. A change in the core shows in the registers within
-eight ``pclk`` cycles, and within eleven after an APB reset. ``CORE_RESET`` passes a two-flop
+eight ``pclk`` cycles. Across an APB reset it shows within eleven ``pclk`` cycles after the reset is
+released, and which of the rounds around the reset the registers keep is not fixed. ``CORE_RESET`` passes a two-flop
 synchronizer instead and shows within three ``pclk`` cycles of the core's reset.
 
 Resets
