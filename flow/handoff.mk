@@ -87,13 +87,13 @@ handoff: $(HANDOFF_FILES)
 	ls -l $(HANDOFF)
 
 # ---------------------------------------------------------------- release
-# From a clean checkout: sign-off at both levels with the release bars, where nothing may stand open,
-# the project's own checks, the hand-off, and the inputs of the release record. Each level's figures go
-# into runs/signoff.csv, which is then committed with the record.
+# From a clean checkout: sign-off at both levels with the release bars, where nothing may stand open
+# and each level's figures must agree with runs/signoff.csv, the project's own checks, the hand-off, and
+# the inputs of the release record. The figures are recorded beforehand, in whole runs of their own.
 .PHONY: release release-record
 release:
 	git diff --quiet HEAD || { git status --short --untracked-files=no; echo "release: the checkout has changes"; exit 1; }
-	$(MAKE) signoff SIGNOFF_FLAGS='--release --record'
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 	$(MAKE) release-record
 

@@ -25,9 +25,7 @@ def main():
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     lines = [f"commit {git('rev-parse', 'HEAD')} {git('log', '-1', '--format=%cI %s')}"]
-    # The release's sign-off writes its figures into runs/signoff.csv, so that file may differ.
-    changed = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines()
-               if line[3:] != "runs/signoff.csv"]
+    changed = git("status", "--porcelain", "--untracked-files=no").splitlines()
     lines.append("checkout clean" if not changed else f"checkout has {len(changed)} changed files")
 
     failed = bool(changed)
