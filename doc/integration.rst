@@ -8,8 +8,8 @@ routed and signed off, so the chip sees the cluster as one macro with a fixed cl
 port budgets and a known share of the static IR drop. This page gives what chip integration needs to place,
 power, clock, constrain and test it.
 
-Figures come from the run records named beside them, mostly "Second sign-off", the last whole sign-off
-of both levels, and from the final DEF and LEF of that run. The SRAM views are typical-only, so every
+Figures come from the run records named beside them, mostly "Release 1.0", the release run of both
+levels, and from the final DEF and LEF of that run. The SRAM views are typical-only, so every
 figure that rests on them (timing through an SRAM, SRAM power, and the IR drop that follows from it) is
 an estimate.
 
@@ -81,8 +81,8 @@ supply of 0.70 V:
 part                                drop          mV          source
 =================================== ============= =========== ==================================
 specification, per rail             2.00%         14.0
-tile, from its M5 straps            0.07%         0.48        run record "Second sign-off"
-top, from the M7 feed points        1.24%         8.7         run record "Second sign-off" (VDD)
+tile, from its M5 straps            0.07%         0.48        run record "Release 1.0"
+top, from the M7 feed points        1.24%         8.7         run record "Release 1.0" (VDD)
 cluster, both levels added          1.31%         9.2
 left to the chip grid               0.69%         4.8
 =================================== ============= =========== ==================================
@@ -91,7 +91,7 @@ The top's figure is the worse of the two rails. Taking the top's 1.24% alone wou
 (5.3 mV), but the tile's drop sits behind the top's, so we recommend the chip grid keep within
 0.69% at every feed point of every cluster.
 
-The drop rests on the workload's power at TT, 91.9 mW for the cluster (run record "Second sign-off"),
+The drop rests on the workload's power at TT, 91.9 mW for the cluster (run record "Release 1.0"),
 in which the SRAMs count only their stated figures (5 mW for each 256x128 and 2 mW for each 256x32).
 The 32 clusters together draw about 2.9 W at that activity.
 
@@ -113,7 +113,7 @@ Insertion delay of clk_core
 
 A register inside the cluster sees ``clk_core`` at the pin plus the cluster's insertion delay. The
 project's flat check times all 57,899 register and SRAM clock pins of the top and the eight tiles from
-the pin (run record "Second sign-off"):
+the pin (run record "Release 1.0"):
 
 ====== ============ ========== ================= ==================================
 corner latest       skew       earliest          mean of the top's registers
@@ -301,7 +301,7 @@ Chain k of tile t runs from ``scan_in[4t+k]`` to the tile and back to ``scan_out
 Chains 32 and 33 hold the top's ``clk_core`` flops (north and south half of the west column) and chain
 34 its ``pclk`` flops. The chains hold 57,947 flops in all and the longest is
 1,733, so a full load takes 1,733 shift cycles (17.3 us at 100 MHz). The project's scan check shifted
-every chain of the final netlists with no error (run record "Second sign-off"), and the output column
+every chain of the final netlists with no error (run record "Release 1.0"), and the output column
 is its report on those netlists.
 
 The scan flops (``SDFHx1`` and ``SDFLx1``) have only a QN output, so every stage inverts the shifted
@@ -373,10 +373,10 @@ Estimates and what was not checked
   The activity comes from a simulation without cell delays, so glitch power is left out.
 - Only the static IR drop was analysed, with ideal supplies at the feed points. No dynamic drop was
   analysed.
-- DRC ran the flow's deck on 188 of the cluster's 940 windows (run record "Second sign-off"), and on 36
-  of the tile's 100 windows in the tile's first sign-off (run record "Tile first sign-off"). Markers of
-  the rules that stock blocks also break (111,127 in the cluster and 17,254 in the tile) were not
-  judged. The SRAMs were checked as their LEF pins only.
+- DRC ran the flow's deck on sampled windows: five draws covered 529 of the cluster's 940 windows and
+  87 of the tile's 100 on the release's GDS (run record "Release 1.0"), with no marker beyond the rules
+  that stock blocks also break (about 111,000 such markers in the cluster's draws and 17,000 in the
+  tile's, which were not judged). The SRAMs were checked as their LEF pins only.
 - The kit has no LVS deck. LVS as sign-off ran it traced the GDS's metal and vias to the cells' pins and
   extracted no devices, and at the cluster level it traced the tiles and SRAMs to their pins only.
 - The kit has no antenna rules, so antennas were not checked.
@@ -384,7 +384,7 @@ Estimates and what was not checked
   the same wire capacitance.
 - The cluster's own sign-off timed the tiles through their Liberty views. Flat timing of the top with all
   eight tiles is the project's own check, and it met setup by 30.5 ps at SS and hold by 10.1 ps at FF
-  (run record "Second sign-off").
+  (run record "Release 1.0").
 - The tile's tree takes 198.2 ps from its pin at SS on average, over the first plan's 180 ps. The split
   of the 595 ps was derived again from the measured trunk and tiles (section "Clock plan" of
   "Floorplan and clocking"), and the cluster's 527.3 ps keeps 67.7 ps of it.

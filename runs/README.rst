@@ -135,3 +135,21 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 beyond stock
      - 10,988 cells, 1,727 um2, 91.9 mW with the tiles
+   * - ``release_1_0.rst``, tile
+     - tile
+     - SIGNOFF PASS under the release bars, clean clone
+     - +11.3
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 on 87 of 100 windows
+     - 31,517 cells, 5,091 um2, 4.64 mW
+   * - ``release_1_0.rst``, top
+     - top
+     - SIGNOFF PASS under the release bars, clean clone
+     - 0 (shift, latch borrowing), +89.1 func
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 on 529 of 940 windows
+     - 10,988 cells, 88,037 um2 die, 91.9 mW
