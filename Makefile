@@ -12,12 +12,38 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-# RVT and LVT only. Without SLVT the leakage target (SLVT at most 25% of cells) holds by construction.
-VT_FLAVORS := R L
+# speed grade
+# 1000 is the released 1.0 GHz grade, 1200 the 1.2 GHz grade. Each has its own design files, sign-off
+# configurations and build folders (build/attn_tile_1200 and so on), from the same RTL and flow scripts.
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+GRADE_NAME :=
+CORE_PERIOD := 1000
+else ifeq ($(GRADE),1200)
+GRADE_NAME := _1200
+CORE_PERIOD := 833
+else
+$(error GRADE is 1000 or 1200)
+endif
+# The SDC reads the period from here, and the tile's flow the grade's own settings.
+export CORE_PERIOD
+TILE_GRADE_SETTINGS := $(wildcard flow/tile/grade$(GRADE_NAME).tcl)
+export TILE_GRADE_SETTINGS
+TILE_DESIGN := designs/attn_tile$(GRADE_NAME).json
+TOP_DESIGN := $(if $(GRADE_NAME),designs/attn_cluster$(GRADE_NAME).json,design.json)
+TILE_CONFIG := signoff/attn_tile$(GRADE_NAME).toml
+TOP_CONFIG := signoff/attn_cluster$(GRADE_NAME).toml
+
+# Synthesis maps to RVT and LVT. The 1.0 GHz grade's layout keeps to these two, so the leakage target
+# (SLVT at most 25% of cells) holds there by construction. The 1.2 GHz grade's timing repair may also
+# swap cells on late paths to SLVT, and the cell-mix check holds that share to the target.
+VT_FLAVORS := R L $(if $(GRADE_NAME),SL)
+SYNTH_VT_FLAVORS := R L
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SC_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-corner_libs = $(foreach vt,$(VT_FLAVORS), \
+# corner_libs(corner, flavors)
+corner_libs = $(foreach vt,$(or $(2),$(VT_FLAVORS)), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -26,11 +52,12 @@ corner_libs = $(foreach vt,$(VT_FLAVORS), \
 LIBS_SS := $(strip $(call corner_libs,SS))
 LIBS_TT := $(strip $(call corner_libs,TT))
 LIBS_FF := $(strip $(call corner_libs,FF))
+SYNTH_LIBS_SS := $(strip $(call corner_libs,SS,$(SYNTH_VT_FLAVORS)))
 CLOCK_GATE := ICGx1_ASAP7_75t_R
 # Small cells that crowd the pins, flops without a scan twin, latches, the larger clock gates, and LVT
 # flops (the scan flop is RVT) are left out of synthesis and repair.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHLx* DLLx* \
-  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQN*_L DFFLQN*_L
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQN*_L DFFLQN*_L $(if $(GRADE_NAME),DFFHQN*_SL DFFLQN*_SL)
 export PLATFORM_DIR TECH_LEF SC_LEFS LIBS_SS LIBS_TT LIBS_FF DONT_USE
 
 # open tools for the GDS and the congestion map
@@ -46,19 +73,19 @@ endef
 
 # synthesize(top, folder, rtl, sdc, macro libraries, black boxes)
 synthesize = mkdir -p $(2) && SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL='$(3)' SYNTH_SDC=$(4) \
-  SYNTH_LIBS='$(LIBS_SS) $(5)' SYNTH_BLACKBOX='$(6)' SYNTH_DONT_USE='$(DONT_USE)' \
+  SYNTH_LIBS='$(SYNTH_LIBS_SS) $(5)' SYNTH_BLACKBOX='$(6)' SYNTH_DONT_USE='$(DONT_USE)' \
   SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_THREADS=$(THREADS) $(call SYNTHESIZE,$(2)) > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; exit 1; }
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
 # ---------------------------------------------------------------- tile
-TILE := build/attn_tile
+TILE := build/attn_tile$(GRADE_NAME)
 TILE_SDC := constraints/attn_tile_func.sdc
-TILE_RTL ?= $(or $(call rtl_files,designs/attn_tile.json),rtl/attn_pkg.sv rtl/attn_tile.sv)
+TILE_RTL ?= $(or $(call rtl_files,$(TILE_DESIGN)),rtl/attn_pkg.sv rtl/attn_tile.sv)
 # Synthesis finds modules missing from the list in rtl/, so without the list every file counts.
-TILE_RTL_INPUTS := $(TILE_RTL) $(or $(wildcard designs/attn_tile.json),$(wildcard rtl/*.sv))
-TILE_FLOW := flow/tile/settings.tcl flow/tile/libraries.tcl
+TILE_RTL_INPUTS := $(TILE_RTL) $(or $(wildcard $(TILE_DESIGN)),$(wildcard rtl/*.sv))
+TILE_FLOW := flow/tile/settings.tcl flow/tile/libraries.tcl $(TILE_GRADE_SETTINGS) $(if $(GRADE_NAME),flow/spares.tcl)
 TILE_VIEWS := $(TILE)/views
 TILE_FINAL := $(TILE)/final
 tile_env = DESIGN=attn_tile FLOW_SDC=$(TILE_SDC) REPORTS=$(TILE)/reports
@@ -81,7 +108,7 @@ views-tile: $(TILE_VIEWS)/attn_tile.lef $(TILE_VIEWS)/attn_tile_ss.lib $(TILE_VI
 
 # synthesis
 $(TILE)/synth/stamp: $(TILE_RTL_INPUTS) tools/synth.tcl $(TILE_SDC) FORCE
-	$(call stamp,$(LIBS_SS) $(DONT_USE) $(CLOCK_GATE))
+	$(call stamp,$(SYNTH_LIBS_SS) $(DONT_USE) $(CLOCK_GATE) $(CORE_PERIOD))
 
 $(TILE)/synth/attn_tile.v: $(TILE)/synth/stamp
 	$(call synthesize,attn_tile,$(@D),$(TILE_RTL),$(TILE_SDC))
@@ -218,8 +245,15 @@ check-floorplan-tile-fault: $(TILE)/3_place.def
 	  echo "check_floorplan passed a moved pin"; exit 1; fi
 	grep -q 'stream_out_data\[5\]' $(TILE)/logs/check_fault.log
 
+# worst path between each pair of units of the placed tile, with its logic depth
+.PHONY: report-units-tile
+report-units-tile: $(TILE)/3_place.odb
+	IN_DB=$< UNIT_LIBS='$(LIBS_SS)' UNIT_SDC=$(TILE_SDC) OUT_REPORT=$(TILE)/reports/place_unit_paths.rpt \
+	  $(call pnr_stage,flow/unit_paths.tcl,$(TILE)/logs/unit_paths.log) > /dev/null
+	cat $(TILE)/reports/place_unit_paths.rpt
+
 early-tile: $(TILE)/3_place.def
-	signoff run -j $(THREADS) signoff/attn_tile.toml --early $(TILE)/3_place.def
+	signoff run -j $(THREADS) $(TILE_CONFIG) --early $(TILE)/3_place.def
 
 # ---------------------------------------------------------------- top
 # The top's stages (synth-top, floorplan-top, place-top, ...) are defined by its own fragment, which sets
@@ -229,7 +263,7 @@ early-tile: $(TILE)/3_place.def
 
 .PHONY: early-top
 early-top: place-top views-tile
-	signoff run -j $(THREADS) signoff/attn_cluster.toml --early $(TOP)/3_place.def
+	signoff run -j $(THREADS) $(TOP_CONFIG) --early $(TOP)/3_place.def
 
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the documents, drawn by OpenROAD from the DEF
@@ -243,9 +277,9 @@ doc/images/attn_tile.png: $(TILE_FINAL)/attn_tile.def flow/picture.tcl
 # ---------------------------------------------------------------- CI
 .PHONY: ci ci-steps bench-tile bench-top
 bench-tile:
-	signoff run -j $(THREADS) signoff/attn_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_bench
+	signoff run -j $(THREADS) $(TILE_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/tile$(GRADE_NAME)_bench
 bench-top:
-	signoff run -j $(THREADS) signoff/attn_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/cluster_bench
+	signoff run -j $(THREADS) $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/cluster$(GRADE_NAME)_bench
 
 # The model's own checks, and the committed vectors against their generator
 .PHONY: model-check
@@ -263,7 +297,25 @@ ci:
 	$(MAKE) --keep-going -j 3 ci-steps
 
 ci-steps: bench-tile bench-top model-check place-tile equiv-tile early-tile early-top check-floorplan-tile \
-  check-floorplan-tile-fault place-top check-channels-top check-channels-top-fault ci-checks
+  check-floorplan-tile-fault place-top check-channels-top check-channels-top-fault ci-checks ci-grade
+
+# The 1.2 GHz grade: the bench on its RTL and period at both levels, placement with the equivalence of the
+# placed tile, and the early sign-off of both levels, one after the other beside the 1.0 GHz grade's steps.
+.PHONY: ci-grade ci-grade-steps bench-grade
+ci-grade:
+	$(MAKE) --keep-going ci-grade-steps GRADE=1200
+
+ci-grade-steps: bench-grade place-tile equiv-tile early-tile check-floorplan-tile early-top check-channels-top
+
+bench-grade:
+	signoff run -j $(THREADS) $(TILE_CONFIG) --only lock,design,bench --out build/ci/tile$(GRADE_NAME)_bench
+	signoff run -j $(THREADS) $(TOP_CONFIG) --only lock,design,bench --out build/ci/cluster$(GRADE_NAME)_bench
+
+# ---------------------------------------------------------------- grades
+# Each target of the 1.2 GHz grade is the 1.0 GHz grade's name with -1200, as place-tile-1200 or
+# signoff-1200.
+%-1200: FORCE
+	$(MAKE) $* GRADE=1200
 
 include checks/checks.mk
 include checks/flat/flat.mk
@@ -283,10 +335,10 @@ signoff:
 signoff-levels: signoff-top
 
 signoff-tile: final-tile views-tile
-	signoff run -j $(THREADS) signoff/attn_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/attn_tile
+	signoff run -j $(THREADS) $(TILE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)
 
 signoff-top: signoff-tile gds-top
-	signoff run -j $(THREADS) signoff/attn_cluster.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/attn_cluster
+	signoff run -j $(THREADS) $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)
 
 signoff-checks: signoff-levels
 	$(MAKE) --keep-going checks check-scan-top check-selftest \

@@ -1,7 +1,12 @@
 # attn_tile, functional mode (ps, fF)
 
 # clk_core
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# The grade sets the period: 1000 ps at 1.0 GHz, 833 ps at 1.2 GHz (CORE_PERIOD from the grade's settings).
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -26,14 +31,16 @@ set_load 30 [all_outputs]
 set_max_transition 320 [all_outputs]
 
 # stream, drain, control and scan ports
-# The outside share of 700 ps covers the neighbour's output path, the folded link between rows and the
-# skew between tile clock pins. The input minimum of -30 ps keeps the hold margin inside the tile.
+# The tile keeps 270 ps of the period inside for each side of a link, and the outside share covers the
+# neighbour's output path, the folded link between rows and the skew between tile clock pins: 700 ps at
+# 1.0 GHz and 533 ps at 1.2 GHz. The input minimum of -30 ps keeps the hold margin inside the tile.
+set link_outside [expr {$core_period - 30 - 270}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 700 $inputs
+set_input_delay {*}$outside -max $link_outside $inputs
 set_input_delay {*}$outside -min -30 $inputs
-set_output_delay {*}$outside -max 700 [all_outputs]
+set_output_delay {*}$outside -max $link_outside [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # tile identity

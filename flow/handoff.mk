@@ -1,7 +1,7 @@
 # Hand-off to chip integration and the release, included at the end of the Makefile
 
-HANDOFF ?= build/handoff
-RELEASE ?= build/release
+HANDOFF ?= build/handoff$(GRADE_NAME)
+RELEASE ?= build/release$(GRADE_NAME)
 TOP_FINAL := $(TOP)/final
 TOP_VIEWS ?= $(TOP)/views
 TIMER ?= sta -no_splash -exit
@@ -75,6 +75,8 @@ HANDOFF_FILES := $(TILE_VIEWS)/attn_tile.lef $(TILE_VIEWS)/attn_tile_ss.lib $(TI
   $(TOP_FINAL)/attn_cluster.gds $(TOP_FINAL)/attn_cluster.v $(TOP_FINAL)/attn_cluster.spef \
   $(TOP_VIEWS)/attn_cluster_func.sdc $(TOP_VIEWS)/attn_cluster_shift.sdc $(TOP_VIEWS)/attn_cluster.lef \
   $(TOP_VIEWS)/attn_cluster_ss.lib $(TOP_VIEWS)/attn_cluster_ff.lib
+# The 1.2 GHz grade's layouts carry spare cells, listed by instance, cell and place.
+HANDOFF_FILES += $(if $(GRADE_NAME),$(TILE_FINAL)/attn_tile_spares.txt $(TOP_FINAL)/attn_cluster_spares.txt)
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
@@ -87,16 +89,21 @@ handoff: $(HANDOFF_FILES)
 	ls -l $(HANDOFF)
 
 # ---------------------------------------------------------------- release
-# From a clean checkout: sign-off at both levels with the release bars, where nothing may stand open
-# and each level's figures must agree with runs/signoff.csv, the project's own checks, the hand-off, and
-# the inputs of the release record. The figures are recorded beforehand, in whole runs of their own.
-.PHONY: release release-record
+# From a clean checkout, for each grade: sign-off at both levels with the release bars, where nothing
+# may stand open and each level's figures must agree with runs/signoff.csv, the project's own checks,
+# the hand-off, and the inputs of the release record. The figures are recorded beforehand, in whole
+# runs of their own.
+.PHONY: release release-grade release-record
 release:
 	git diff --quiet HEAD || { git status --short --untracked-files=no; echo "release: the checkout has changes"; exit 1; }
+	$(MAKE) release-grade GRADE=1000
+	$(MAKE) release-grade GRADE=1200
+
+release-grade:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 	$(MAKE) release-record
 
 release-record:
 	python3 -B flow/release_record.py --signoff $(SIGNOFF_OUT) --handoff $(HANDOFF) --out $(RELEASE) \
-	  --files $(HANDOFF_FILES) -- attn_tile attn_cluster
+	  --files $(HANDOFF_FILES) -- attn_tile$(GRADE_NAME) attn_cluster$(GRADE_NAME)

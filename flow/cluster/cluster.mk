@@ -1,8 +1,8 @@
 # attn_cluster stages, included by the Makefile
 
-TOP := build/attn_cluster
+TOP := build/attn_cluster$(GRADE_NAME)
 TOP_SDC := constraints/attn_cluster_func.sdc
-TOP_RTL ?= $(or $(call rtl_files,design.json),rtl/attn_pkg.sv $(filter-out rtl/attn_pkg.sv,$(wildcard rtl/*.sv)))
+TOP_RTL ?= $(or $(call rtl_files,$(TOP_DESIGN)),rtl/attn_pkg.sv $(filter-out rtl/attn_pkg.sv,$(wildcard rtl/*.sv)))
 TOP_NETLIST := $(TOP)/synth/attn_cluster.v
 # The tile's released views, unless another set is named for a trial
 TOP_TILE_VIEWS ?= $(TILE_VIEWS)
@@ -12,7 +12,10 @@ TILE_LIB_FF := $(TOP_TILE_VIEWS)/attn_tile_ff.lib
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
 TOP_SHIFT_SDC := constraints/attn_cluster_shift.sdc
-top_env = CLUSTER_OUT=$(TOP) CLUSTER_SDC=$(TOP_SDC) CLUSTER_SHIFT_SDC=$(TOP_SHIFT_SDC) CLUSTER_NETLIST=$(TOP_NETLIST) \
+# The 1.2 GHz grade's own settings, which the stages source after their own
+CLUSTER_GRADE_SETTINGS := $(wildcard flow/cluster/grade$(GRADE_NAME).tcl)
+CLUSTER_GRADE_FILES := $(CLUSTER_GRADE_SETTINGS) $(if $(GRADE_NAME),flow/spares.tcl)
+top_env = CLUSTER_GRADE_SETTINGS=$(CLUSTER_GRADE_SETTINGS) CLUSTER_OUT=$(TOP) CLUSTER_SDC=$(TOP_SDC) CLUSTER_SHIFT_SDC=$(TOP_SHIFT_SDC) CLUSTER_NETLIST=$(TOP_NETLIST) \
   CLUSTER_LEFS='$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) $(TILE_LEF)' \
   CLUSTER_LIBS_SLOW='$(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS)' \
   CLUSTER_LIBS_FAST='$(LIBS_FF) $(SRAM_LIBS) $(TILE_LIB_FF)'
@@ -33,7 +36,7 @@ picture-top: doc/images/attn_cluster.png
 
 # synthesis, with each tile a black box timed by its placed view
 $(TOP)/synth/stamp: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TILE_LIB_SS) FORCE
-	$(call stamp,$(LIBS_SS) $(SRAM_LIBS) $(DONT_USE) $(CLOCK_GATE))
+	$(call stamp,$(SYNTH_LIBS_SS) $(SRAM_LIBS) $(DONT_USE) $(CLOCK_GATE) $(CORE_PERIOD))
 
 $(TOP_NETLIST): $(TOP)/synth/stamp
 	$(call synthesize,attn_cluster,$(@D),$(TOP_RTL),$(TOP_SDC),$(SRAM_LIBS) $(TILE_LIB_SS),attn_tile)
@@ -49,7 +52,7 @@ $(TOP)/1_floorplan.odb: $(TOP)/floorplan.stamp
 	$(PNR_LOG_CHECK) $(TOP)/logs/1_floorplan.log
 
 # power grid
-$(TOP)/pdn.stamp: $(TOP)/1_floorplan.odb flow/cluster/pdn.tcl FORCE
+$(TOP)/pdn.stamp: $(TOP)/1_floorplan.odb flow/cluster/pdn.tcl $(CLUSTER_GRADE_FILES) FORCE
 	$(call stamp)
 
 $(TOP)/2_pdn.odb: $(TOP)/pdn.stamp
@@ -57,7 +60,7 @@ $(TOP)/2_pdn.odb: $(TOP)/pdn.stamp
 	$(PNR_LOG_CHECK) $(TOP)/logs/2_pdn.log
 
 # placement of the top's own cells, with the scan chains stitched
-$(TOP)/place.stamp: $(TOP)/2_pdn.odb flow/cluster/place.tcl flow/cluster/scan.tcl $(TOP_SDC) FORCE
+$(TOP)/place.stamp: $(TOP)/2_pdn.odb flow/cluster/place.tcl flow/cluster/scan.tcl $(TOP_SDC) $(CLUSTER_GRADE_FILES) FORCE
 	$(call stamp,$(LIBS_SS) $(SRAM_LIBS) $(DONT_USE))
 
 $(TOP)/3_place.def: $(TOP)/place.stamp
@@ -103,7 +106,7 @@ $(TOP)/pictures/5_1_grt_congestion.png: $(TOP)/5_1_grt.def $(TOP)/5_1_grt.guide 
 
 # detailed route, fill and supply connections
 $(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP)/pictures/5_1_grt.png $(TOP)/pictures/5_1_grt_congestion.png \
-  flow/cluster/route.tcl flow/cluster/clock_figures.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
+  flow/cluster/route.tcl flow/cluster/clock_figures.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(CLUSTER_GRADE_FILES) FORCE
 	$(call stamp,$(LIBS_SS) $(LIBS_FF) $(SRAM_LIBS))
 
 $(TOP)/5_2_route.def: $(TOP)/route.stamp
@@ -113,7 +116,7 @@ $(TOP)/5_2_route.def: $(TOP)/route.stamp
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.def
 
 # hand-off files: database, DEF, netlist, parasitics and constraints
-$(TOP)/final.stamp: $(TOP)/5_2_route.odb flow/cluster/finish.tcl $(TOP_SDC) FORCE
+$(TOP)/final.stamp: $(TOP)/5_2_route.odb flow/cluster/finish.tcl $(TOP_SDC) $(CLUSTER_GRADE_FILES) FORCE
 	$(call stamp,$(LIBS_SS) $(LIBS_FF) $(SRAM_LIBS))
 
 $(TOP)/final/attn_cluster.def: $(TOP)/final.stamp
@@ -140,6 +143,14 @@ doc/images/attn_cluster.png: $(TOP)/final/attn_cluster.def flow/cluster/picture.
 	mkdir -p $(@D)
 	CLUSTER_LEFS='$(TOP_LEFS)' PICTURE_DEF=$< PICTURE_WIDTH=800 PICTURE_OUT=$@ \
 	  $(DRAW) flow/cluster/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail $(TOP)/logs/picture.log; exit 1; }
+
+# worst path between each pair of units of the placed top, with its logic depth
+.PHONY: report-units-top
+report-units-top: $(TOP)/3_place.odb
+	IN_DB=$< UNIT_LIBS='$(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS)' UNIT_SDC=$(TOP_SDC) \
+	  OUT_REPORT=$(TOP)/reports/place_unit_paths.rpt \
+	  $(call pnr_stage,flow/unit_paths.tcl,$(TOP)/logs/unit_paths.log) > /dev/null
+	cat $(TOP)/reports/place_unit_paths.rpt
 
 # channels between tiles and the east margin
 check-channels-top: $(TOP)/3_place.def

@@ -1,5 +1,10 @@
 # attn_cluster hand-off files from the routed database: database, DEF, netlist, parasitics and constraints
 
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+if {[info exists ::env(CLUSTER_GRADE_SETTINGS)] && $::env(CLUSTER_GRADE_SETTINGS) ne ""} {
+  source $::env(CLUSTER_GRADE_SETTINGS)
+}
+
 define_corners slow fast
 foreach lib $::env(CLUSTER_LIBS_SLOW) {
   read_liberty -corner slow $lib
@@ -13,8 +18,13 @@ file mkdir $final
 
 write_db $final/attn_cluster.odb
 write_def $final/attn_cluster.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
-  FILLERxp5_ASAP7_75t_L} $final/attn_cluster.v
+write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R {*}$fill_cells] $final/attn_cluster.v
+
+# spare cells
+if {[info exists spare_share]} {
+  source [file join [file dirname [info script]] .. spares.tcl]
+  spares::write_list $final/attn_cluster_spares.txt
+}
 
 # The constraints as the routed top reads them, with port delays against the registers' mean arrival.
 set ::clock_tree_built 1

@@ -2,6 +2,14 @@
 
 read_db $::env(CLUSTER_OUT)/1_floorplan.odb
 
+# M5 straps of the core and SRAM grids. The M6 and M7 straps are the cluster's supply pins and stay as
+# they are in every grade.
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+if {[info exists ::env(CLUSTER_GRADE_SETTINGS)] && $::env(CLUSTER_GRADE_SETTINGS) ne ""} {
+  source $::env(CLUSTER_GRADE_SETTINGS)
+}
+
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -15,7 +23,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {10.0 - 0.544}] -pitch 20.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -30,7 +38,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # The macro grids keep half the row halo, so the core straps still cross the rails of the row next
 # to a macro.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE -halo 0.54
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -1,5 +1,10 @@
 # attn_cluster placement of the top's own cells
 
+# speed grade
+if {[info exists ::env(CLUSTER_GRADE_SETTINGS)] && $::env(CLUSTER_GRADE_SETTINGS) ne ""} {
+  source $::env(CLUSTER_GRADE_SETTINGS)
+}
+
 read_db $::env(CLUSTER_OUT)/2_pdn.odb
 foreach lib $::env(CLUSTER_LIBS_SLOW) {
   read_liberty $lib
@@ -32,6 +37,12 @@ foreach net [$block getNets] {
 }
 set_dont_touch [get_nets $links]
 puts "place: [llength $links] nets between tiles left as plain wires"
+
+# spare cells
+if {[info exists spare_share]} {
+  source [file join [file dirname [info script]] .. spares.tcl]
+  spares::insert $spare_share $spare_west_of
+}
 
 # scan chains
 # A first placement gives the flops the places by which the chains are ordered.

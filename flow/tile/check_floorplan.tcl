@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
     incr taps
     continue
   }
+  if {$name in $fill_cells} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $name] && ![scan::excluded [$inst getName]]} {
     lappend plain_flops [$inst getName]
@@ -48,7 +49,16 @@ foreach inst [$block getInsts] {
 set utilization [expr {$cell_area / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
 puts [format "check_floorplan: %s die %.2f um, utilization %.1f%%, %d taps" \
   $stage [expr {double([$die dx]) / $dbu}] [expr {100 * $utilization}] $taps]
-if {$stage eq "floorplan" && abs($utilization - $core_utilization) > 0.02} {
+if {[info exists fixed_core_side]} {
+  set core_side [expr {double([$core dx]) / $dbu}]
+  if {abs($core_side - $fixed_core_side) > 0.001 || [$core dx] != [$core dy]} {
+    fault [format "core is %.3f um, not the released %.2f um square" $core_side $fixed_core_side]
+  }
+  if {$utilization > $utilization_budget} {
+    fault [format "utilization %.1f%% is over the budget of %.0f%%" [expr {100 * $utilization}] \
+      [expr {100 * $utilization_budget}]]
+  }
+} elseif {$stage eq "floorplan" && abs($utilization - $core_utilization) > 0.02} {
   fault [format "utilization %.1f%% is not within 2 points of %.0f%%" [expr {100 * $utilization}] \
     [expr {100 * $core_utilization}]]
 }

@@ -10,6 +10,12 @@ write_db $final/attn_tile.odb
 write_def $final/attn_tile.def
 write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $final/attn_tile.v
 
+# spare cells
+if {[info exists spare_share]} {
+  source $flow_dir/../spares.tcl
+  spares::write_list $final/attn_tile_spares.txt
+}
+
 # parasitics and the constraints as the routed tile reads them
 source $flow_dir/libraries.tcl
 set ::clock_tree_built 1

@@ -33,6 +33,9 @@ foreach inst [$block getInsts] {
 }
 set core_side [expr {sqrt(($cell_area + $scan_growth) / $core_utilization)}]
 set core_side [expr {round($core_side / $die_grid) * $die_grid}]
+if {[info exists fixed_core_side]} {
+  set core_side $fixed_core_side
+}
 set margin [expr {$die_grid / 2}]
 set side [expr {$core_side + 2 * $margin}]
 set site [[[$db findMaster $scan_flop] getSite] getName]

@@ -11,6 +11,12 @@ set_dont_use $::env(DONT_USE)
 set reports $::env(REPORTS)
 file mkdir $reports
 
+# spare cells
+if {[info exists spare_share]} {
+  source $flow_dir/../spares.tcl
+  spares::insert $spare_share
+}
+
 # scan chains
 # A quick placement gives the flops their places, by which the chains are ordered.
 global_placement -skip_io -density $place_density

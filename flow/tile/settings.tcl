@@ -50,3 +50,9 @@ set setup_margin 10
 set route_setup_limit -30
 # Each threshold voltage has its own implant, so each gets its own fillers.
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# speed grade
+# The 1.2 GHz grade's own settings (TILE_GRADE_SETTINGS) follow, and win where they differ.
+if {[info exists ::env(TILE_GRADE_SETTINGS)] && $::env(TILE_GRADE_SETTINGS) ne ""} {
+  source $::env(TILE_GRADE_SETTINGS)
+}

@@ -1,0 +1,17 @@
+# Tile flow settings of the 1.2 GHz grade that differ from the 1.0 GHz grade's
+
+# floorplan
+# The released core stays, so that both grades share the tile's LEF and the cluster's floorplan,
+# whatever the utilization.
+set fixed_core_side 88.56
+# Every stage, spare cells included, stays within 70% of that core.
+set utilization_budget 0.70
+
+# routing
+# Repair swaps cells on late paths to SLVT, whose implant gets fillers of its own.
+lappend fill_cells FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# spare cells
+# Groups spread over the core. The tree, hold buffers and repair add about a tenth to the cell area after
+# placement, so a share of 1.7% there ends near 1.5% of the final cell area.
+set spare_share 0.017

@@ -1,0 +1,24 @@
+include = ["signoff/attn_cluster_1200.limits.toml", "signoff/attn_cluster_common.toml"]
+design = "designs/attn_cluster_1200.json"
+# The top reads eight routed tiles in its GDS, so layout checks get more time.
+patience = 4
+
+[[macro]]
+name = "attn_tile"
+lef = "build/attn_tile_1200/views/attn_tile.lef"
+gds = "build/attn_tile_1200/final/attn_tile.gds"
+lib = { slow = "build/attn_tile_1200/views/attn_tile_ss.lib", typical = "build/attn_tile_1200/views/attn_tile_tt.lib", fast = "build/attn_tile_1200/views/attn_tile_ff.lib" }
+
+[files]
+synth = "build/attn_cluster_1200/synth/attn_cluster.v"
+def = "build/attn_cluster_1200/final/attn_cluster.def"
+gds = "build/attn_cluster_1200/final/attn_cluster.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_cluster_func.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_cluster_shift.sdc"]
