@@ -10,7 +10,7 @@ TOP ?= build/attn_cluster
 TILE_VIEWS ?= $(TILE)/views
 TOP_NETLIST ?= $(TOP)/synth/attn_cluster.v
 
-CHECKS := build/checks
+CHECKS := build/checks$(GRADE_NAME)
 CHECK_SELFTEST := $(CHECKS)/selftest
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -20,7 +20,7 @@ CHECK_TILE_DEF ?= $(TILE)/3_place.def
 CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
 CHECK_TOP_DEF ?= $(TOP)/3_place.def
 CHECK_TILE_LEF ?= $(TILE_VIEWS)/attn_tile.lef
-CHECK_POWER_CONFIG ?= signoff/attn_cluster.toml
+CHECK_POWER_CONFIG ?= signoff/attn_cluster_common.toml
 CHECK_POWER_SOURCES ?= $(TOP)/power_sources.toml
 
 # Typical Liberty of all three threshold voltages gives the cell functions for simulation.
@@ -28,7 +28,11 @@ CHECK_LIBERTY := $(foreach group,SIMPLE AO OA INVBUF SEQ,$(foreach vt,R L SL, \
   $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib*)))
 CHECK_SRAM_LEFS := $(CHECK_KIT)/lef/fakeram_256x128.lef $(CHECK_KIT)/lef/fakeram7_256x32.lef
 CHECK_SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
-CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# RTL of the grade's design file
+CHECK_DESIGN ?= $(or $(TOP_DESIGN),design.json)
+CHECK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(CHECK_DESIGN))
 
 # -B keeps compiled modules out of the checkout.
 python_check = python3 -B
@@ -41,7 +45,7 @@ expect_failure = $(python_check) checks/expect_failure.py
   update-power-sources ci-power-sources
 
 checks: check-fourstate check-fourstate-netlist check-cellmix-tile check-cellmix-top check-tile-links \
-  check-scan-tile check-scan-top check-power-sources
+  check-scan-tile check-scan-top check-power-sources $(if $(GRADE_NAME),check-grade-figures check-utilization-tile)
 
 # four-state reset
 check-fourstate:
@@ -91,7 +95,7 @@ ci-power-sources: pdn-top
 
 # self-tests, each on a bad input
 check-selftest: check-fourstate-selftest check-cellmix-selftest check-tile-links-selftest check-scan-selftest \
-  check-power-sources-selftest
+  check-power-sources-selftest check-lef-grades-selftest $(if $(GRADE_NAME),check-grade-figures-selftest)
 
 # The RTL copy loses the reset of the TLAST register, which then stays unknown while the port is idle.
 check-fourstate-selftest:
@@ -155,3 +159,74 @@ check-power-sources-selftest:
 	$(expect_failure) $(CHECK_SELFTEST)/power_sources_moved.log 'VSS differs .* 1 missing, 1 not on the grid' \
 	  $(python_check) checks/power_sources.py $(CHECK_SELFTEST)/power_sources_moved.toml \
 	  $(CHECK_SELFTEST)/power_sources_grid.toml
+
+# outline and pins of both grades
+CHECK_LEF_TILE_RELEASED ?= build/attn_tile/views/attn_tile.lef
+CHECK_LEF_TILE_GRADE ?= build/attn_tile_1200/views/attn_tile.lef
+CHECK_LEF_TOP_RELEASED ?= build/attn_cluster/views/attn_cluster.lef
+CHECK_LEF_TOP_GRADE ?= build/attn_cluster_1200/views/attn_cluster.lef
+
+.PHONY: check-lef-grades check-lef-grades-selftest
+
+check-lef-grades:
+	$(python_check) checks/lef_compare.py $(CHECK_LEF_TILE_RELEASED) $(CHECK_LEF_TILE_GRADE) --macro attn_tile
+	$(python_check) checks/lef_compare.py $(CHECK_LEF_TOP_RELEASED) $(CHECK_LEF_TOP_GRADE) --macro attn_cluster
+
+# The released tile must equal itself. One copy moves stream_out_data[5] two M4 tracks (0.096 um) north,
+# and another drops the pin drain_in_data[100].
+check-lef-grades-selftest:
+	mkdir -p $(CHECK_SELFTEST)
+	$(python_check) checks/lef_compare.py $(CHECK_LEF_TILE_RELEASED) $(CHECK_LEF_TILE_RELEASED) --macro attn_tile
+	awk '/^ *PIN stream_out_data\[5\]$$/ { inside = 1 } \
+	  inside && $$1 == "RECT" { $$3 += 0.096; $$5 += 0.096; $$0 = "        " $$0 } \
+	  /^ *END stream_out_data\[5\]$$/ { inside = 0 } { print }' \
+	  $(CHECK_LEF_TILE_RELEASED) > $(CHECK_SELFTEST)/lef_moved.lef
+	! cmp -s $(CHECK_LEF_TILE_RELEASED) $(CHECK_SELFTEST)/lef_moved.lef
+	$(expect_failure) $(CHECK_SELFTEST)/lef_moved.log 'pin stream_out_data\[5\] shapes differ' \
+	  $(python_check) checks/lef_compare.py $(CHECK_LEF_TILE_RELEASED) $(CHECK_SELFTEST)/lef_moved.lef --macro attn_tile
+	sed '/^ *PIN drain_in_data\[100\]$$/,/^ *END drain_in_data\[100\]$$/d' $(CHECK_LEF_TILE_RELEASED) \
+	  > $(CHECK_SELFTEST)/lef_removed.lef
+	! cmp -s $(CHECK_LEF_TILE_RELEASED) $(CHECK_SELFTEST)/lef_removed.lef
+	$(expect_failure) $(CHECK_SELFTEST)/lef_removed.log 'pin drain_in_data\[100\] missing from the grade' \
+	  $(python_check) checks/lef_compare.py $(CHECK_LEF_TILE_RELEASED) $(CHECK_SELFTEST)/lef_removed.lef --macro attn_tile
+
+# energy of one block and the mean clock arrival
+# The cluster's power at TT on the workload, from its sign-off run, over 308 cycles of the grade's period:
+# the 1.2 GHz grade may use at most 10% more than release 1.0's 28.3 nJ (91.9 mW for 308 ns). Its mean
+# clock arrival at the top's registers, at which the chip balances every cluster, stays within 10 ps of
+# release 1.0's at each corner.
+CHECK_TOP_REPORT ?= $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)/report.json
+check_grade_limits = --period-ps $(CORE_PERIOD) --cycles 308 --energy-nj 28.3 --energy-margin-pct 10 \
+  --arrival-ps SS=525.7 TT=379.8 FF=296.7 --arrival-tolerance-ps 10
+
+.PHONY: check-grade-figures check-grade-figures-selftest check-utilization-tile
+
+check-grade-figures:
+	$(python_check) checks/grade_figures.py $(CHECK_TOP_REPORT) $(check_grade_limits)
+
+# Copies of the report with the power at 32 nJ a block, without the power figure, and with the mean
+# arrival at SS 20 ps later.
+check-grade-figures-selftest:
+	mkdir -p $(CHECK_SELFTEST)
+	$(python_check) checks/faults.py set-figure $(CHECK_TOP_REPORT) $(CHECK_SELFTEST)/report_power_over.json \
+	  --figure power_mw --value $$(python3 -c "print(round(32e6 / (308 * $(CORE_PERIOD)), 3))")
+	$(expect_failure) $(CHECK_SELFTEST)/energy_over.log 'FAIL, [0-9.]+ nJ a block is over' \
+	  $(python_check) checks/grade_figures.py $(CHECK_SELFTEST)/report_power_over.json $(check_grade_limits)
+	$(python_check) checks/faults.py drop-figure $(CHECK_TOP_REPORT) $(CHECK_SELFTEST)/report_no_power.json \
+	  --figure power_mw
+	$(expect_failure) $(CHECK_SELFTEST)/energy_missing.log 'no power_mw figure' \
+	  $(python_check) checks/grade_figures.py $(CHECK_SELFTEST)/report_no_power.json $(check_grade_limits)
+	$(python_check) checks/faults.py set-figure $(CHECK_TOP_REPORT) $(CHECK_SELFTEST)/report_late_clock.json \
+	  --figure clock_arrival_clk_core_func_SS_ns --value 0.5457
+	$(expect_failure) $(CHECK_SELFTEST)/arrival_late.log 'mean clock arrival [0-9.]+ ps at SS is \+[0-9.]+ ps' \
+	  $(python_check) checks/grade_figures.py $(CHECK_SELFTEST)/report_late_clock.json $(check_grade_limits)
+
+# The tile's floorplan targets on its final DEF: for the 1.2 GHz grade the released core and the
+# utilization budget, spare cells included, from the grade's flow settings.
+CHECK_TILE_FINAL_DEF ?= $(TILE)/final/attn_tile.def
+
+check-utilization-tile:
+	mkdir -p $(CHECKS)/logs
+	test -s $(CHECK_TILE_FINAL_DEF) || { echo "check-utilization-tile: missing $(CHECK_TILE_FINAL_DEF)"; exit 1; }
+	CHECK_STAGE=final CHECK_DEF=$(CHECK_TILE_FINAL_DEF) \
+	  $(call pnr_stage,flow/tile/check_floorplan.tcl,$(CHECKS)/logs/check_final_tile.log)

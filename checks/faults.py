@@ -2,6 +2,7 @@
 """Bad copies of design files for the self-tests of the checks."""
 
 import argparse
+import json
 import re
 import shutil
 import sys
@@ -91,20 +92,41 @@ def drop_line(text, line):
     return "".join(kept), f"removed '{line.strip()}'"
 
 
+def report_fault(fault, source, figure, value):
+    """A sign-off report with one figure changed or removed."""
+    report = json.loads(Path(source).read_text())
+    figures = report.get("figures") if isinstance(report, dict) else None
+    if not isinstance(figures, dict) or figure not in figures:
+        sys.exit(f"faults: {source} has no {figure} figure to change")
+    before = figures.pop(figure)
+    if fault == "drop-figure":
+        return report, f"{figure} of {before} removed"
+    if value is None:
+        sys.exit("faults: set-figure needs --value")
+    figures[figure] = value
+    return report, f"{figure} of {before} set to {value}"
+
+
 NETLIST_FAULTS = {"cut-link": cut_link, "swap-flops": swap_flops, "tie-enable": tie_enable,
                   "buffer-link": buffer_link, "load-link": load_link}
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=sorted(NETLIST_FAULTS) + ["drop-reset"])
-    parser.add_argument("source", help="netlist, or the RTL folder for drop-reset")
-    parser.add_argument("copy", help="netlist, or the RTL folder for drop-reset")
+    parser.add_argument("fault", choices=sorted(NETLIST_FAULTS) + ["drop-reset", "set-figure", "drop-figure"])
+    parser.add_argument("source", help="netlist, the RTL folder for drop-reset, or a sign-off report.json")
+    parser.add_argument("copy", help="netlist, the RTL folder for drop-reset, or a sign-off report.json")
     parser.add_argument("--file", help="drop-reset: the file within the folder")
     parser.add_argument("--line", help="drop-reset: the reset assignment to remove")
+    parser.add_argument("--figure", help="set-figure, drop-figure: the name of the report's figure")
+    parser.add_argument("--value", type=float, help="set-figure: the figure's value in the copy")
     args = parser.parse_args()
 
-    if args.fault == "drop-reset":
+    if args.fault in ("set-figure", "drop-figure"):
+        report, note = report_fault(args.fault, args.source, args.figure, args.value)
+        Path(args.copy).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.copy).write_text(json.dumps(report, indent=1) + "\n")
+    elif args.fault == "drop-reset":
         source, copy = Path(args.source), Path(args.copy)
         if copy.exists():
             shutil.rmtree(copy)

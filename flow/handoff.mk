@@ -78,8 +78,9 @@ HANDOFF_FILES := $(TILE_VIEWS)/attn_tile.lef $(TILE_VIEWS)/attn_tile_ss.lib $(TI
 # The 1.2 GHz grade's layouts carry spare cells, listed by instance, cell and place.
 HANDOFF_FILES += $(if $(GRADE_NAME),$(TILE_FINAL)/attn_tile_spares.txt $(TOP_FINAL)/attn_cluster_spares.txt)
 
+# The 1.2 GHz grade's LEF abstracts must equal the 1.0 GHz grade's, pin for pin.
 .PHONY: handoff
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(if $(GRADE_NAME),check-lef-grades)
 	rm -rf $(HANDOFF).part
 	mkdir -p $(HANDOFF).part
 	cp $(HANDOFF_FILES) $(HANDOFF).part/

@@ -52,6 +52,7 @@ set arrivals [lsort -real -index 0 $arrivals]
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
 set skew [expr {$latest - $earliest}]
+set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 0 }]] / [llength $arrivals]}]
 
 # spread by group: each tile, and the top's own sinks
 set groups {}
@@ -70,6 +71,7 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   puts $report [format "%-8s %7d %9.1f %9.1f %9.1f" $group [llength $times] [tcl::mathfunc::min {*}$times] \
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
 }
+puts $report [format "%-8s %7d %9.1f %9.1f %9.1f" cluster [llength $arrivals] $earliest $mean $latest]
 puts $report "\nearliest sinks"
 foreach entry [lrange $arrivals 0 9] {
   puts $report [format "%9.1f %s" {*}$entry]
@@ -84,6 +86,7 @@ puts [format "clock_tree: %s, %d sinks, earliest %.1f ps at %s, latest %.1f ps a
   [llength $arrivals] $earliest $earliest_pin $latest $latest_pin]
 puts [format "FIGURE clock_insertion_%s_ps %.1f" $corner $latest]
 puts [format "FIGURE clock_skew_%s_ps %.1f" $corner $skew]
+puts [format "FIGURE clock_mean_%s_ps %.1f" $corner $mean]
 
 set failed 0
 if {$latest > $insertion_limit} {

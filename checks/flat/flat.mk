@@ -4,13 +4,15 @@
 TILE ?= build/attn_tile
 TOP ?= build/attn_cluster
 TILE_VIEWS ?= $(TILE)/views
-FLAT := build/flat
+FLAT := build/flat$(GRADE_NAME)
 FLAT_SDC ?= constraints/attn_cluster_func.sdc
 FLAT_SRAM_LIBS ?= $(SRAM_LIBS)
 FLAT_POWER_CORNER ?= TT
-FLAT_INSERTION_LIMIT_PS ?= 595
-FLAT_SKEW_LIMIT_PS ?= 100
 FLAT_IDLE_LIMIT_PCT ?= 15
+
+# clock limits by grade: skew is at most a tenth of the 1.2 GHz period there
+FLAT_INSERTION_LIMIT_PS ?= 595
+FLAT_SKEW_LIMIT_PS ?= $(if $(GRADE_NAME),83,100)
 FLAT_SIMULATE ?= $(SIMULATE)
 python_check ?= python3 -B
 expect_failure ?= $(python_check) checks/expect_failure.py
@@ -21,14 +23,14 @@ expect_failure ?= $(python_check) checks/expect_failure.py
 FLAT_STAGE ?= placed
 SIGNOFF_OUT ?= build/signoff
 ifeq ($(FLAT_STAGE),final)
-FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/attn_cluster/layout/final.v
-FLAT_TILE_NETLIST ?= $(SIGNOFF_OUT)/attn_tile/layout/final.v
-FLAT_TOP_SPEF_SS ?= $(SIGNOFF_OUT)/attn_cluster/parasitics/SS.spef
-FLAT_TOP_SPEF_TT ?= $(SIGNOFF_OUT)/attn_cluster/parasitics/TT.spef
-FLAT_TOP_SPEF_FF ?= $(SIGNOFF_OUT)/attn_cluster/parasitics/FF.spef
-FLAT_TILE_SPEF_SS ?= $(SIGNOFF_OUT)/attn_tile/parasitics/SS.spef
-FLAT_TILE_SPEF_TT ?= $(SIGNOFF_OUT)/attn_tile/parasitics/TT.spef
-FLAT_TILE_SPEF_FF ?= $(SIGNOFF_OUT)/attn_tile/parasitics/FF.spef
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)/layout/final.v
+FLAT_TILE_NETLIST ?= $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)/layout/final.v
+FLAT_TOP_SPEF_SS ?= $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)/parasitics/SS.spef
+FLAT_TOP_SPEF_TT ?= $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)/parasitics/TT.spef
+FLAT_TOP_SPEF_FF ?= $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)/parasitics/FF.spef
+FLAT_TILE_SPEF_SS ?= $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)/parasitics/SS.spef
+FLAT_TILE_SPEF_TT ?= $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)/parasitics/TT.spef
+FLAT_TILE_SPEF_FF ?= $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)/parasitics/FF.spef
 FLAT_CLOCKS ?= propagated
 FLAT_NOTE ?= estimate: SRAM paths are timed from typical-only SRAM views
 else
@@ -49,7 +51,12 @@ flat_env = FLAT_LIBS='$(LIBS_$(1)) $(FLAT_SRAM_LIBS)' FLAT_CORNER=$(1) \
   FLAT_TOP_NETLIST=$(or $(strip $(2)),$(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(or $(strip $(3)),$(FLAT_TOP_SPEF_$(1))) \
   FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(1)) FLAT_SDC=$(FLAT_SDC) \
   FLAT_CLOCKS=$(or $(strip $(4)),$(FLAT_CLOCKS)) FLAT_REPORTS=$(FLAT)/reports FLAT_NOTE='$(FLAT_NOTE)'
-flat_bench := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# The workload runs from the grade's design file, at the grade's period.
+FLAT_DESIGN ?= $(or $(TOP_DESIGN),design.json)
+flat_bench := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+  $(FLAT_DESIGN))
+flat_period_ns := $(shell python3 -c 'print($(or $(CORE_PERIOD),1000) / 1000)')
 flat_liberty := $(foreach group,SIMPLE AO OA INVBUF SEQ,$(foreach vt,R L SL, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib*)))
 
@@ -99,7 +106,8 @@ check-flat-clock-%: flat-inputs
 
 # idle power: the workload on the netlists, a dump of each window, the power of each, then the ratio
 flat-activity: flat-inputs
-	$(python_check) checks/flat/activity.py --sim '$(FLAT_SIMULATE)' --work $(FLAT)/activity \
+	$(python_check) checks/flat/activity.py --sim '$(FLAT_SIMULATE)' \
+	  --work $(FLAT)/activity $(if $(GRADE_NAME),--plusargs '+test=workload +case=workload +period_ns=$(flat_period_ns)') \
 	  --netlist $(FLAT_TOP_NETLIST) --netlist $(FLAT_TILE_NETLIST) $(addprefix --liberty ,$(flat_liberty)) \
 	  $(addprefix --source ,rtl/attn_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv $(flat_bench))
 
@@ -112,21 +120,20 @@ check-flat-power: flat-activity
 	$(python_check) checks/flat/idle_power.py $(FLAT)/logs/power_load.log $(FLAT)/logs/power_idle.log \
 	  --limit-pct $(FLAT_IDLE_LIMIT_PCT) --note '$(FLAT_NOTE)'
 
-# self-tests, each on a bad copy under build/flat/selftest, with reports of their own
+# self-tests, each on a bad copy in the flat folder's selftest, with reports of their own
 FLAT_SELFTEST := $(FLAT)/selftest
 flat_selftest_env = $(call flat_env,$(1),$(2),$(3),$(4)) FLAT_REPORTS=$(FLAT_SELFTEST)/reports
 
 check-flat-selftest: check-flat-timing-selftest check-flat-clock-selftest check-flat-power-selftest
 
 # A clk_core period of 500 ps, and 20 delay cells on the link from u_tile2 into u_tile3, must each fail.
+# The SDC takes its period from CORE_PERIOD, and the log must show that it did.
 check-flat-timing-selftest: flat-inputs
 	mkdir -p $(FLAT_SELFTEST)
-	sed 's/^create_clock -name clk_core -period 1000 /create_clock -name clk_core -period 500 /' $(FLAT_SDC) \
-	  > $(FLAT_SELFTEST)/period_cut.sdc
-	! cmp -s $(FLAT_SDC) $(FLAT_SELFTEST)/period_cut.sdc
-	$(call flat_selftest_env,SS) FLAT_SDC=$(FLAT_SELFTEST)/period_cut.sdc FLAT_CHECK=setup \
+	$(call flat_selftest_env,SS) CORE_PERIOD=500 FLAT_CHECK=setup \
 	  $(expect_failure) $(FLAT_SELFTEST)/period_cut.log 'FAIL, negative setup slack at SS' \
 	  $(PNR) checks/flat/flat_timing.tcl
+	grep -q '^flat: clk_core period 500 ps$$' $(FLAT_SELFTEST)/period_cut.log
 	$(python_check) checks/flat/delay_fault.py $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SS) u_tile3 stream_in_valid \
 	  --out $(FLAT_SELFTEST)/slow_link
 	$(call flat_selftest_env,SS,$(FLAT_SELFTEST)/slow_link/$(notdir $(FLAT_TOP_NETLIST)), \

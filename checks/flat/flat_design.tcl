@@ -28,6 +28,7 @@ for {set index 0} {$index < 8} {incr index} {
 # the data paths.
 set clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 read_sdc $::env(FLAT_SDC)
+puts [format "flat: clk_core period %.0f ps" [get_property [get_clocks clk_core] period]]
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
