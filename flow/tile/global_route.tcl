@@ -28,6 +28,11 @@ report_corner_slack $corners
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+if {[info exists route_slew_margin]} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $route_slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 

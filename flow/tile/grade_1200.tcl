@@ -8,6 +8,11 @@ set fixed_core_side 88.56
 set utilization_budget 0.70
 
 # routing
+# The first whole sign-off of the grade's tile found an INVx1 of the scan_en tree, left by repair after
+# placement, driving 15 inverters at 367 ps of slew at SS, over the 320 ps limit. The functional mode holds
+# scan_en constant, so no later repair looked at that net. Electrical repair of every net, scan_en's
+# included, with a fifth of each slew limit in hand now follows timing repair on the global routes.
+set route_slew_margin 20
 # Repair swaps cells on late paths to SLVT, whose implant gets fillers of its own.
 lappend fill_cells FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
