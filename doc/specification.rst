@@ -27,7 +27,7 @@ top   ``attn_cluster`` one                                            the cluste
 ========== ===============================================================================
 kind       names
 ========== ===============================================================================
-clocks     ``clk_core`` (1.0 GHz, also the tile's clock port), ``pclk`` (100 MHz, APB)
+clocks     ``clk_core`` (1.0 or 1.2 GHz by grade, also the tile's clock port), ``pclk`` (100 MHz, APB)
 modes      ``func``, ``shift`` (scan shift, both clocks at 10 ns)
 resets     ``core_rst_n`` and ``presetn`` at the top, ``rst_n`` at the tile
 ========== ===============================================================================
@@ -217,6 +217,57 @@ synthesis to 5,091 um2 with the other additions. The top's clock tree counts the
 and the SRAM clock buffers, and its repair buffers are mostly on the long nets between the column and
 the tiles. The counts are those of the final DEF files, sorted by the instance names that each step
 gives its cells.
+
+Speed grades
+------------
+
+The cluster is built in two speed grades from the same RTL. HBM3E at 8.0 Gb/s over the memory
+controller's 8:1 gearbox gives ``clk_core`` at 1.0 GHz, and the chip's faster part runs HBM3E at
+9.6 Gb/s over the same gearbox, which gives 1.2 GHz (0.833 ns).
+
+======== ========= ============================================ =========================================
+grade    clk_core  sign-off levels                              design files
+======== ========= ============================================ =========================================
+1.0 GHz  1.000 ns  ``attn_tile``, ``attn_cluster``              ``designs/attn_tile.json``,
+                                                                ``design.json``
+1.2 GHz  0.833 ns  ``attn_tile_1200``, ``attn_cluster_1200``    ``designs/attn_tile_1200.json``,
+                                                                ``designs/attn_cluster_1200.json``
+======== ========= ============================================ =========================================
+
+Both grades have the same modules, ports, ``LANES`` = 16, SRAMs, 308 cycles a block with the 52-cycle
+gap, modes and clock names. They also share the outline, the signal and supply pins, the chip's feed
+points and the clock insertion at the ``clk_core`` pin, so the chip's floorplan, power grid and clock
+balancing take either grade unchanged. Shift and ``pclk`` stay at 100 MHz, and the uncertainty at 30 ps
+for setup and 8 ps for hold. What follows the period:
+
+=========================================== ============ ============
+item                                        1.0 GHz      1.2 GHz
+=========================================== ============ ============
+load port, outside share (40%)              400 ps       334 ps
+result port, outside share (45%)            450 ps       375 ps
+scan ports in the functional mode (50%)     500 ps       417 ps
+bound on the crossings (one period)         1000 ps      833 ps
+tile links, outside share                   700 ps       533 ps
+SRAM power for IR, 256x128 and 256x32       5.0, 2.0 mW  6.0, 2.4 mW
+cluster skew                                100 ps       83 ps
+spread of the port registers (5%)           50 ps        41.7 ps
+=========================================== ============ ============
+
+The shares are rounded up to the picosecond. The tile keeps 270 ps of the period for each side of a
+link in both grades, and the outside share is the rest after the uncertainty.
+
+The 1.2 GHz grade needs no RTL change. Placed at 0.833 ns with the released RTL, every unit of the tile
+fits the period and only the SRAM wrappers' half-cycle write paths at the top miss, by 6.6 ps (run
+record "Where the 1.2 GHz grade starts"). The layout closes them with SLVT cells on late paths, which
+only this grade's timing repair may use, and with sizing. Both grades therefore synthesize the same
+sources, each at its own period. The key-to-probability path keeps the gap's 12 cycles of margin
+(probabilities ready 40 cycles after the last key beat), and the drain its latencies.
+
+The 1.2 GHz grade's layouts also carry spare cells for later metal-only changes, about 1.5% of each
+level's standard-cell area in groups spread over each tile's core and the top's column. A group holds a
+scan flop, two NAND2, two NOR2, an inverter, a buffer, an AOI22 and an XOR2. The gates have their
+inputs tied low and are kept from optimization. The flops have D tied low and sit on the scan chains
+and on the clock tree, so they shift like every other flop. The hand-off lists every spare.
 
 Resets
 ------
