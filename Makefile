@@ -253,7 +253,7 @@ report-units-tile: $(TILE)/3_place.odb
 	cat $(TILE)/reports/place_unit_paths.rpt
 
 early-tile: $(TILE)/3_place.def
-	signoff run -j $(THREADS) $(TILE_CONFIG) --early $(TILE)/3_place.def
+	signoff run -j $(THREADS) $(TILE_CONFIG) --early $(TILE)/3_place.def --out build/ci/tile$(GRADE_NAME)_early
 
 # ---------------------------------------------------------------- top
 # The top's stages (synth-top, floorplan-top, place-top, ...) are defined by its own fragment, which sets
@@ -263,7 +263,7 @@ early-tile: $(TILE)/3_place.def
 
 .PHONY: early-top
 early-top: place-top views-tile
-	signoff run -j $(THREADS) $(TOP_CONFIG) --early $(TOP)/3_place.def
+	signoff run -j $(THREADS) $(TOP_CONFIG) --early $(TOP)/3_place.def --out build/ci/cluster$(GRADE_NAME)_early
 
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the documents, drawn by OpenROAD from the DEF

@@ -43,7 +43,8 @@ $(TOP_VIEWS)/attn_cluster_%.lib: $(TOP_VIEWS)/views.stamp
 # OpenROAD writes it instead, from the routed DEF (tools/logs/views_cluster_sdc.txt).
 # The written SDC must name none of the helper's procedures, a plain timer must read it without a
 # message, and check_setup and the worst slacks must come out as with the source SDC.
-sdc_reads = CLUSTER_LIBS='$(call top_view_libs,ss)' IN_NETLIST=$(TOP_FINAL)/attn_cluster.v \
+sdc_reads = CLUSTER_LIBS_SLOW='$(call top_view_libs,ss)' CLUSTER_LIBS_FAST='$(call top_view_libs,ff)' \
+  IN_NETLIST=$(TOP_FINAL)/attn_cluster.v \
   IN_SPEF=$(TOP_FINAL)/attn_cluster.spef $(TIMER) flow/cluster/sdc_reads.tcl
 sdc_figures = grep -E '^(Warning: There are|tns|wns|worst slack)' $(1)
 

@@ -1,7 +1,13 @@
 # One mode's SDC, read by a plain timer with the cluster's netlist, Liberty and parasitics
 
-foreach lib $::env(CLUSTER_LIBS) {
-  read_liberty $lib
+# Both corners are loaded, as where the SDC was written, since the register nearest the mean arrival at
+# every corner can differ from the one nearest it at SS alone (0.2 ps apart on pclk in the 1.2 GHz grade).
+define_corners slow fast
+foreach lib $::env(CLUSTER_LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(CLUSTER_LIBS_FAST) {
+  read_liberty -corner fast $lib
 }
 read_verilog $::env(IN_NETLIST)
 link_design attn_cluster
