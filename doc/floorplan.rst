@@ -334,3 +334,63 @@ hold buffers                               6.8% of the top's cell area
 
 The picture shows the routed top without its supply grid. The tiles are the large blocks, and the
 column with its SRAMs and logic is on the west edge.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade uses the same floorplan, pins, power grid pins and clock structure. Its layouts
+differ where the period and the grade's SRAM power call for it, and the grade's own settings
+(``flow/tile/grade_1200.tcl``, ``flow/cluster/grade_1200.tcl``) give the reason for each change.
+
+Tile
+~~~~
+
+The tile keeps the released 88.56 um core, so its LEF and the cluster's floorplan are those of the
+1.0 GHz grade. The grade's synthesis at 0.833 ns gives the same cell area as at 1.0 ns (4,059 against
+4,063 um2), so the floorplan starts at 58.2% as before. The budget is 70% of the core at the end of the
+flow, spare cells included:
+
+============================================ ============ ============
+stage                                        1.0 GHz      1.2 GHz
+============================================ ============ ============
+floorplan, synthesized cells and scan flops  58.2%        58.2%
+spare cells                                  none         1.7% at placement
+clock tree and repair                        64.6%        65.1%
+final                                        64.9%        65.6%
+============================================ ============ ============
+
+Timing repair may swap cells on late paths to SLVT, which the 1.0 GHz grade never uses. SLVT cells get
+fillers of their own. The tree, the hold margin and the routing layers are the 1.0 GHz grade's.
+
+Link budget
+~~~~~~~~~~~
+
+At 0.833 ns a link between tiles has 803 ps after the uncertainty. The tile keeps 270 ps of the period
+inside for each side, as in the 1.0 GHz grade, so the outside share of each port is 833 - 30 - 270 =
+533 ps. The link then needs the sending tile's output path (at most 270 ps, about 90 ps measured), the
+folded link (about 100 ps), the receiving tile's input path (at most 270 ps, about 60 ps measured) and
+30 ps of skew between tile pins, 670 ps at most against 803 ps.
+
+Power grid
+~~~~~~~~~~
+
+The M6 and M7 straps are the cluster's supply pins, so the grade keeps them. With the SRAMs at 6.0 and
+2.4 mW the drop rises in the column, and the M5 straps below the pins are made stronger instead. Each
+trial below is the routed top of the grade with the same tile, judged by the sign-off command's ``power``
+and ``ir`` checks alone (run record "Layout of the 1.2 GHz grade"; the worse rail, VSS, at the Q staging
+SRAM in every case):
+
+========================================================== =============
+M5 straps of the core and SRAM grids                       top's drop
+========================================================== =============
+0.120 um, a pair every 2.16 um (the 1.0 GHz grade's)       1.40%
+0.216 um, every 2.16 um                                    1.31%
+0.312 um, every 2.16 um                                    1.30%
+0.504 um, every 2.16 um                                    1.25%
+0.312 um, every 2.16 um, and every 1.08 um over the SRAMs  1.24%
+========================================================== =============
+
+The drop falls little once M5 is wider than 0.2 um, so the rest of it lies in the M6 and M7 straps
+and their vias, which the supply pins fix. The grade takes the last row, whose denser SRAM grid gives
+each SRAM's M4 stripes twice the vias and keeps more of the column's M5 tracks free than 0.504 um
+straps would.
