@@ -190,22 +190,25 @@ check-lef-grades-selftest:
 	$(expect_failure) $(CHECK_SELFTEST)/lef_removed.log 'pin drain_in_data\[100\] missing from the grade' \
 	  $(python_check) checks/lef_compare.py $(CHECK_LEF_TILE_RELEASED) $(CHECK_SELFTEST)/lef_removed.lef --macro attn_tile
 
-# energy of one block and the mean clock arrival
+# energy of one block, mean clock arrival and static drop
 # The cluster's power at TT on the workload, from its sign-off run, over 308 cycles of the grade's period:
 # the 1.2 GHz grade may use at most 10% more than release 1.0's 28.3 nJ (91.9 mW for 308 ns). Its mean
 # clock arrival at the top's registers, at which the chip balances every cluster, stays within 10 ps of
-# release 1.0's at each corner.
+# release 1.0's at each corner, and the static drops of tile and top add up to at most release 1.0's
+# 1.31%, so that the chip grid keeps its share.
 CHECK_TOP_REPORT ?= $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)/report.json
+CHECK_TILE_REPORT ?= $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)/report.json
 check_grade_limits = --period-ps $(CORE_PERIOD) --cycles 308 --energy-nj 28.3 --energy-margin-pct 10 \
-  --arrival-ps SS=525.7 TT=379.8 FF=296.7 --arrival-tolerance-ps 10
+  --arrival-ps SS=525.7 TT=379.8 FF=296.7 --arrival-tolerance-ps 10 --tile-report $(CHECK_TILE_REPORT) \
+  --drop-pct 1.31
 
 .PHONY: check-grade-figures check-grade-figures-selftest check-utilization-tile
 
 check-grade-figures:
 	$(python_check) checks/grade_figures.py $(CHECK_TOP_REPORT) $(check_grade_limits)
 
-# Copies of the report with the power at 32 nJ a block, without the power figure, and with the mean
-# arrival at SS 20 ps later.
+# Copies of the report with the power at 32 nJ a block, without the power figure, with the mean arrival
+# at SS 20 ps later, and with the top's drop at 1.5%.
 check-grade-figures-selftest:
 	mkdir -p $(CHECK_SELFTEST)
 	$(python_check) checks/faults.py set-figure $(CHECK_TOP_REPORT) $(CHECK_SELFTEST)/report_power_over.json \
@@ -220,6 +223,10 @@ check-grade-figures-selftest:
 	  --figure clock_arrival_clk_core_func_SS_ns --value 0.5457
 	$(expect_failure) $(CHECK_SELFTEST)/arrival_late.log 'mean clock arrival [0-9.]+ ps at SS is \+[0-9.]+ ps' \
 	  $(python_check) checks/grade_figures.py $(CHECK_SELFTEST)/report_late_clock.json $(check_grade_limits)
+	$(python_check) checks/faults.py set-figure $(CHECK_TOP_REPORT) $(CHECK_SELFTEST)/report_high_drop.json \
+	  --figure ir_drop_pct --value 1.5
+	$(expect_failure) $(CHECK_SELFTEST)/drop_high.log 'static drop 1.500% \(top\) and [0-9.]+% \(tile\) add up' \
+	  $(python_check) checks/grade_figures.py $(CHECK_SELFTEST)/report_high_drop.json $(check_grade_limits)
 
 # The tile's floorplan targets on its final DEF: for the 1.2 GHz grade the released core and the
 # utilization budget, spare cells included, from the grade's flow settings.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""The cluster's sign-off figures that the 1.2 GHz grade holds to release 1.0's: the energy of one block
-and the mean clock arrival at the top's registers, at which the chip balances every cluster."""
+"""The cluster's sign-off figures that the 1.2 GHz grade holds to release 1.0's: the energy of one block,
+the mean clock arrival at the top's registers, at which the chip balances every cluster, and the static
+drop of the tile and the top together, which leaves the chip grid its share."""
 
 import argparse
 import json
@@ -25,13 +26,17 @@ def main():
     parser.add_argument("--arrival-ps", nargs="+", required=True, metavar="CORNER=PS",
                         help="release 1.0's mean clock arrival at the top's registers, by corner")
     parser.add_argument("--arrival-tolerance-ps", type=float, required=True)
+    parser.add_argument("--tile-report", required=True, help="report.json of the tile's sign-off run")
+    parser.add_argument("--drop-pct", type=float, required=True, help="release 1.0's drop, tile and top added")
     args = parser.parse_args()
 
     try:
         with open(args.report) as handle:
             report = json.load(handle)
+        with open(args.tile_report) as handle:
+            tile_report = json.load(handle)
     except (OSError, ValueError) as error:
-        print(f"grade_figures: cannot read {args.report}: {error}")
+        print(f"grade_figures: cannot read a report: {error}")
         return 1
     if not isinstance(report, dict) or report.get("top") != args.top:
         top = report.get("top") if isinstance(report, dict) else None
@@ -68,6 +73,19 @@ def main():
         if abs(arrival - float(reference)) > args.arrival_tolerance_ps:
             print(f"grade_figures: FAIL, mean clock arrival {arrival:.1f} ps at {corner} is "
                   f"{arrival - float(reference):+.1f} ps from release 1.0's {reference} ps")
+            failed = True
+
+    # static drop of both levels
+    top_drop = number(figures, "ir_drop_pct")
+    tile_drop = number((tile_report.get("figures") if isinstance(tile_report, dict) else None) or {}, "ir_drop_pct")
+    if top_drop is None or tile_drop is None:
+        print(f"grade_figures: no ir_drop_pct figure in {args.report if top_drop is None else args.tile_report}")
+        failed = True
+    else:
+        print(f"FIGURE cluster_drop_pct {top_drop + tile_drop:.3f}")
+        if top_drop + tile_drop > args.drop_pct:
+            print(f"grade_figures: FAIL, static drop {top_drop:.3f}% (top) and {tile_drop:.3f}% (tile) add up to "
+                  f"{top_drop + tile_drop:.3f}%, over release 1.0's {args.drop_pct:g}%")
             failed = True
 
     print(f"grade_figures: {'FAIL' if failed else 'PASS'}")
