@@ -1,7 +1,12 @@
 # attn_cluster, scan shift mode (ps, fF)
 
 # clocks
-# Both clocks shift at 100 MHz.
+# Both clocks shift at 100 MHz. The functional period of the grade (CORE_PERIOD, 1000 ps at 1.0 GHz and
+# 833 ps at 1.2 GHz) bounds the crossings and resets below.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -59,18 +64,18 @@ set_output_delay {*}$apb -min 0 $apb_out
 
 # crossings between pclk and clk_core
 # Every path between the two clocks is a handshake or a synchronizer, which the crossing check proves.
-# Shift keeps the functional bound of 1000 ps, so a layout that passes here cannot hide a slow
-# crossing. Hold has no meaning across unrelated clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+# Shift keeps the functional bound of one clk_core period, so a layout that passes here cannot hide a
+# slow crossing. Hold has no meaning across unrelated clocks.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
 # The acknowledge and the core's status words go back the same way with the same bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # asynchronous resets
-# With test_mode set the resets bypass their synchronizers and reach the reset logic directly. They
-# keep the functional bound of 1000 ps, and hold is not checked because the tester changes them only
-# while the clocks are stopped.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
+# With test_mode set the resets bypass their synchronizers and reach the reset logic directly. They keep
+# the functional bound of one clk_core period, and hold is not checked because the tester changes them
+# only while the clocks are stopped.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]

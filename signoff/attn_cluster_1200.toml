@@ -22,3 +22,4 @@ vars = { CORE_PERIOD = "833" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/attn_cluster_shift.sdc"]
+vars = { CORE_PERIOD = "833" }
