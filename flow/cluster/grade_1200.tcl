@@ -18,4 +18,5 @@ lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # 1.30% at 0.312 um and 1.25% at 0.504 um. At 0.312 um with the SRAM grid's pitch halved, so that each
 # SRAM's M4 stripes meet twice the vias, it read 1.24% and leaves the column's M5 tracks freer.
 set m5_strap_width 0.312
+set m5_sram_width 0.312
 set m5_sram_pitch 1.08
