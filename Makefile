@@ -268,9 +268,9 @@ early-top: place-top views-tile
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the documents, drawn by OpenROAD from the DEF
 .PHONY: pictures
-pictures: doc/images/attn_tile.png
+pictures: doc/images/attn_tile$(GRADE_NAME).png
 
-doc/images/attn_tile.png: $(TILE_FINAL)/attn_tile.def flow/picture.tcl
+doc/images/attn_tile$(GRADE_NAME).png: $(TILE_FINAL)/attn_tile.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=600 PICTURE_PNG=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(TILE)/logs/picture.log 2>&1
 

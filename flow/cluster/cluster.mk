@@ -32,7 +32,7 @@ grt-top: $(TOP)/5_1_grt.def
 route-top: $(TOP)/5_2_route.def
 final-top: $(TOP)/final/attn_cluster.def
 gds-top: $(TOP)/final/attn_cluster.gds
-picture-top: doc/images/attn_cluster.png
+picture-top: doc/images/attn_cluster$(GRADE_NAME).png
 
 # synthesis, with each tile a black box timed by its placed view
 $(TOP)/synth/stamp: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TILE_LIB_SS) FORCE
@@ -139,7 +139,7 @@ $(TOP)/final/attn_cluster.gds: $(TOP)/final/attn_cluster.def $(TILE_GDS) flow/st
 	tail -1 $(TOP)/logs/6_gds.log
 
 # picture of the routed top for the documents
-doc/images/attn_cluster.png: $(TOP)/final/attn_cluster.def flow/cluster/picture.tcl
+doc/images/attn_cluster$(GRADE_NAME).png: $(TOP)/final/attn_cluster.def flow/cluster/picture.tcl
 	mkdir -p $(@D)
 	CLUSTER_LEFS='$(TOP_LEFS)' PICTURE_DEF=$< PICTURE_WIDTH=800 PICTURE_OUT=$@ \
 	  $(DRAW) flow/cluster/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail $(TOP)/logs/picture.log; exit 1; }

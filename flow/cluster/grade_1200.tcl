@@ -15,8 +15,10 @@ lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # The SRAMs at 6.0 and 2.4 mW raise the drop in the column, and the M6 and M7 straps above are the
 # cluster's supply pins, which stay. On the routed grade with SRAM power from its limits, the worst drop
 # (VSS, at the Q staging SRAM) read 1.40% with the released M5 straps of 0.12 um, 1.31% at 0.216 um,
-# 1.30% at 0.312 um and 1.25% at 0.504 um. At 0.312 um with the SRAM grid's pitch halved, so that each
-# SRAM's M4 stripes meet twice the vias, it read 1.24% and leaves the column's M5 tracks freer.
+# 1.30% at 0.312 um and 1.25% at 0.504 um. With 0.312 um straps and the SRAM grid's pitch halved, so
+# that each SRAM's M4 stripes meet twice the vias, it read 1.24%, and with 0.408 um straps over the
+# SRAMs at that pitch 1.21%. Wider straps in the column as well left the router thousands of violations
+# there.
 set m5_strap_width 0.312
-set m5_sram_width 0.312
+set m5_sram_width 0.408
 set m5_sram_pitch 1.08
