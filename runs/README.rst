@@ -153,3 +153,57 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 on 529 of 940 windows
      - 10,988 cells, 88,037 um2 die, 91.9 mW
+   * - ``grade_1200_start.rst``, tile
+     - tile, 1.2 GHz
+     - placement of the released RTL at 0.833 ns, RVT and LVT
+     - +2.6
+     - 0
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - 4,730 um2, 58.2% at the floorplan
+   * - ``grade_1200_start.rst``, top
+     - top, 1.2 GHz
+     - placement at 0.833 ns, released tile views, before timing repair
+     - -6.6
+     - -37.5
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - 8,825 cells
+   * - ``grade_1200_layout.rst``, tile
+     - tile, 1.2 GHz
+     - detailed route, SLVT in repair, spare cells
+     - +9.5
+     - 0
+     - +6.6 (FF)
+     - 1 track at global route
+     - 0 (router)
+     - 31,814 cells, 5,141 um2, 65.6%, 9.9% SLVT
+   * - ``grade_1200_layout.rst``, top
+     - top, 1.2 GHz
+     - detailed route, M5 grid strengthened, spare cells
+     - +25.8
+     - 0
+     - met (FF)
+     - 4 tracks at global route
+     - 0 (router)
+     - 12,699 cells, 1,937 um2, 13.7% SLVT
+   * - ``grade_1200_signoff.rst``, tile
+     - tile, 1.2 GHz
+     - SIGNOFF PASS, with ``--record``
+     - +17.0
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 on 36 of 100 windows
+     - 31,881 cells, 5,144 um2, 5.89 mW
+   * - ``grade_1200_signoff.rst``, top
+     - top, 1.2 GHz
+     - SIGNOFF PASS, with ``--record``
+     - +44.4 func, 0 in shift
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 on 188 of 940 windows
+     - 12,316 cells, 1,918 um2, 113.0 mW with the tiles

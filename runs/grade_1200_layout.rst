@@ -11,7 +11,7 @@ the start recorded in "Where the 1.2 GHz grade starts". What differs from the 1.
 - The tile keeps the released 88.56 um core under a 70% budget.
 - Spare cells at both levels (``flow/spares.tcl``).
 - The tile's global-route stage ends with electrical repair of every net, ``scan_en``'s tree included.
-- The top's M5 straps are 0.312 um, and 1.08 um apart over the SRAMs.
+- The top's M5 straps are 0.312 um in the column and 0.408 um, 1.08 um apart, over the SRAMs.
 
 Tile
 ----
@@ -47,14 +47,17 @@ Top
 stage                     setup, SS    hold, FF   overflow  DRC        cells
 ========================= ============ ========== ========= ========== ===================================
 placement (ideal clocks)  -11.0 ps     n/a                             before timing repair
-global route and repair   met          met        4 tracks
-detailed route, extracted +25.8 ps     met                  0 (router) 12,699, 1,937.1 um2
+global route and repair   met          met        5 tracks
+detailed route, extracted +28.7 ps     met                  0 (router) 12,316, 1,918.3 um2
 ========================= ============ ========== ========= ========== ===================================
 
 The worst path at placement is ``tile_reset_n`` to the far tiles' ``rst_n``, before any timing repair,
-which the clock tree stage repairs. SLVT cells are 13.7% of the top's cells and hold buffers 5.57% of
+which the clock tree stage repairs. SLVT cells are 11.5% of the top's cells and hold buffers 5.01% of
 its cell area. The 24 spare groups (240 cells, 29.0 um2) sit in the rows between the column's SRAMs,
-1.57% of the top's standard-cell area at the end.
+1.51% of the top's standard-cell area at the end. The global route left 5 tracks of overflow on 5 edges
+in the column, where the M5 straps take tracks, and the detailed route closed them with no marker.
+The table is of the top with the final power grid; the first build, with 0.312 um straps over the
+SRAMs, read +25.8 ps with 12,699 cells.
 
 The flow's clock figures on the routed top (the register tree, trunk and delay line are the 1.0 GHz
 grade's), without derating:
@@ -62,12 +65,12 @@ grade's), without derating:
 ====== ============== ==================== ===================== =========== =======
 corner tile pins      top registers, mean  tile registers, mean  insertion   skew
 ====== ============== ==================== ===================== =========== =======
-SS     307.0-311.0 ps 502.7 ps             508.0 ps              528.1 ps    45.3 ps
-FF     179.4-182.1 ps 291.6 ps             294.8 ps              306.1 ps    27.0 ps
+SS     307.3-311.6 ps 503.7 ps             508.1 ps              528.6 ps    43.3 ps
+FF     179.6-182.4 ps 291.4 ps             294.8 ps              306.4 ps    26.2 ps
 ====== ============== ==================== ===================== =========== =======
 
 The same figures of the 1.0 GHz grade's rebuilt top are 509.9 and 294.5 ps for the top's registers at
-SS and FF, so the grade's clock reaches its registers 7.2 and 2.9 ps earlier.
+SS and FF, so the grade's clock reaches its registers 6.2 and 3.1 ps earlier.
 
 Power grid trials
 -----------------
@@ -87,8 +90,22 @@ M5 straps of the core and SRAM grids                       VDD       VSS
 0.312 um, every 2.16 um, and every 1.08 um over the SRAMs  1.01%     1.24%
 ========================================================== ========= =========
 
+Two more trials followed the first whole sign-off of the top, with each tile at 5.894 mW, its own
+sign-off power. On that run the setting of the last row read 1.22% (VSS):
+
+============================================================== ===============================
+M5 straps of the core and SRAM grids                           VDD and VSS
+============================================================== ===============================
+0.312 um every 2.16 um, 0.408 um every 1.08 um over the SRAMs  1.00%, 1.21%
+0.504 um every 2.16 um, 0.408 um every 1.08 um over the SRAMs  not judged: the router left
+                                                               8,896 violations in the column
+0.408 um every 2.16 um, 0.408 um every 1.08 um over the SRAMs  not judged: stopped with 2,673
+                                                               violations after five iterations
+============================================================== ===============================
+
 A first trial at 0.24 um stopped in the power grid stage, since M5's width table allows 0.120, 0.216,
 0.312 and so on. Beyond 0.2 um the drop hardly falls, so most of what is left lies in the M6 and M7
 straps and their vias, which the supply pins fix. The last row keeps more of the column's M5 tracks free
-than 0.504 um straps and is the grade's setting. With the tile's own 0.11% (its sign-off) the cluster
-stays above the released 1.31%: see "Sign-off of the 1.2 GHz grade".
+than 0.504 um straps. The first of the two later trials is the grade's setting. With the tile's own
+0.11% (its sign-off) the cluster stays just above the released 1.31%: see "Sign-off of the 1.2 GHz
+grade".
