@@ -388,9 +388,36 @@ M5 straps of the core and SRAM grids                       top's drop
 0.312 um, every 2.16 um                                    1.30%
 0.504 um, every 2.16 um                                    1.25%
 0.312 um, every 2.16 um, and every 1.08 um over the SRAMs  1.24%
+0.312 um, every 2.16 um, and 0.408 um every 1.08 um over   1.21%
+the SRAMs (each tile at its sign-off power of 5.89 mW)
 ========================================================== =============
 
 The drop falls little once M5 is wider than 0.2 um, so the rest of it lies in the M6 and M7 straps
-and their vias, which the supply pins fix. The grade takes the last row, whose denser SRAM grid gives
-each SRAM's M4 stripes twice the vias and keeps more of the column's M5 tracks free than 0.504 um
-straps would.
+and their vias, which the supply pins fix. The grade takes the last row. Its denser SRAM grid gives
+each SRAM's M4 stripes twice the vias, and the column keeps 0.312 um straps, because wider ones there
+beside the denser SRAM grid left the router thousands of violations.
+
+Clock split
+~~~~~~~~~~~
+
+The grade keeps the trunk, the root gates, the register tree and the delay line of the 1.0 GHz grade,
+and the same 595 ps of insertion, so the split of the section "Clock plan" stands for insertion. The
+skew limit falls to 83 ps, a tenth of the period, which takes the skew margin from 20 ps to 3 ps:
+
+============================================== ============ ============ ==========================
+part (SS)                                      insertion    skew         measured, 1.2 GHz grade
+============================================== ============ ============ ==========================
+top, port through root gate to each tile pin   330 ps       20 ps        307.3 to 311.6 ps
+tile tree, from the pin to its latest register 230 ps       35 ps        228.8 ps, 197.9 ps mean
+top registers and SRAMs against the tiles'                  25 ps        -22.8 to +7.0 ps
+mean register arrival
+margin                                         35 ps        3 ps
+total                                          595 ps       83 ps        526.9 ps, 42.2 ps
+============================================== ============ ============ ==========================
+
+The tile pins and the top against the tiles come from the routed top's own clock report
+(``5_2_route_clock.rpt``, without derating), the tile's tree from its routed stage (latest register,
+with the tile's pin driven by a port driver) and its sign-off (mean), and the totals from the flat
+clock check (run record "Sign-off of the 1.2 GHz grade"). The mean arrival at the top's registers,
+at which the chip balances each cluster, is 517.6, 375.1 and 294.6 ps at SS, TT and FF, within 10 ps of
+the 1.0 GHz grade's 525.7, 379.8 and 296.7 ps, so both grades look alike to the chip's clock tree.

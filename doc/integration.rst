@@ -13,6 +13,47 @@ levels, and from the final DEF and LEF of that run. The SRAM views are typical-o
 figure that rests on them (timing through an SRAM, SRAM power, and the IR drop that follows from it) is
 an estimate.
 
+The sections below describe the 1.0 GHz grade. The 1.2 GHz grade differs only where the next section
+says.
+
+The 1.2 GHz grade
+-----------------
+
+The faster part of the chip runs ``clk_core`` at 1.2 GHz (0.833 ns) and takes ``attn_cluster`` of the
+1.2 GHz grade (``build/handoff_1200``). Its outline, signal pins, supply pins and feed points are those
+of the 1.0 GHz grade, and both grades' LEF abstracts are equal pin for pin, so the chip's floorplan,
+power grid, clock tree and software take either one unchanged. The figures come from the run record
+"Sign-off of the 1.2 GHz grade", whose layouts have not yet been through a release run.
+
+======================================== ============================ ============================
+item                                     1.0 GHz grade                1.2 GHz grade
+======================================== ============================ ============================
+``clk_core`` period                      1,000 ps                     833 ps
+load port budget, max (in and out)       400 ps                       334 ps
+result port budget, max (in and out)     450 ps                       375 ps
+scan ports of ``clk_core``, func         500 ps                       417 ps
+crossings and reset inputs, bound        1,000 ps                     833 ps
+mean arrival at the top's registers      525.7 / 379.8 / 296.7 ps     517.6 / 375.1 / 294.6 ps
+(SS / TT / FF)
+latest register (SS / TT / FF)           527.3 / 390.0 / 310.8 ps     526.9 / 389.2 / 310.8 ps
+skew across the cluster, SS              41.0 ps                      42.2 ps
+power at TT on the workload              91.9 mW                      113.0 mW
+supply current at 0.70 V                 131 mA                       161 mA
+static drop, tile and top                0.07% + 1.24% = 1.31%        0.106% + 1.208% = 1.314%
+left to the chip grid of the 2%          0.69%                        0.686%
+======================================== ============================ ============================
+
+The APB port and the shift mode are the same in both grades. A chip that balances its clusters at the
+mean arrival sees the 1.2 GHz grade 8.1 ps earlier at SS than the 1.0 GHz grade, which the outside share
+of each budget has to cover as described under "Balancing 32 clusters". At the 1.2 GHz grade's
+activity the 32 clusters draw about 3.6 W.
+
+The grade's layouts carry spare cells for metal-only changes: groups of a scan flop, two NAND2, two
+NOR2, an inverter, a buffer, an AOI22 and an XOR2, 64 groups in each tile and 24 in the top's column.
+``attn_tile_spares.txt`` and ``attn_cluster_spares.txt`` in the hand-off list every spare by instance,
+cell and place (lower-left corner, um). The gates have their inputs tied low, the flops have D tied low
+and sit on the scan chains and the clock tree.
+
 Outline and pins
 ----------------
 

@@ -2,11 +2,12 @@ Cluster interface
 =================
 
 ``attn_cluster`` has two clock domains. The load port, the result port and the tiles run on
-``clk_core`` (1.0 GHz). The APB4 registers run on ``pclk`` (100 MHz), which is asynchronous to
-``clk_core``. Keys, values and queries arrive as 256-bit beats on the load port, and every query
-group leaves as 64 beats of BF16 results on the result port. The host sets ``CTRL.ENABLE`` to let
-groups start and reads progress and errors over APB. This page gives what can be seen at the ports
-and registers. How the results are computed is in :doc:`numerics`.
+``clk_core`` (1.0 GHz, or 1.2 GHz in the faster speed grade, whose ports and cycles are the same). The
+APB4 registers run on ``pclk`` (100 MHz), which is asynchronous to ``clk_core``. Keys, values and
+queries arrive as 256-bit beats on the load port, and every query group leaves as 64 beats of BF16
+results on the result port. The host sets ``CTRL.ENABLE`` to let groups start and reads progress and
+errors over APB. This page gives what can be seen at the ports and registers. How the results are
+computed is in :doc:`numerics`.
 
 Ports
 -----
@@ -14,7 +15,7 @@ Ports
 =================== === ===== ======================================================
 port                dir width description
 =================== === ===== ======================================================
-``clk_core``        in  1     core clock, 1.0 GHz
+``clk_core``        in  1     core clock, 1.0 GHz (1.2 GHz in the faster grade)
 ``core_rst_n``      in  1     core reset, asynchronous, active low
 ``pclk``            in  1     APB clock, 100 MHz, asynchronous to ``clk_core``
 ``presetn``         in  1     APB reset, asynchronous, active low
