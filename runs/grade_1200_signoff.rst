@@ -89,3 +89,30 @@ them (``make gds-top final-tile views-tile``) and signed off again with ``--reco
 The recorded figures left the 1.0 GHz grade's rows of ``runs/signoff.csv`` as they were. The synthesized
 and final netlists, the SPEF, the GDS of both levels and all 15 hand-off views (``make handoff``) are
 byte for byte those of release 1.0, whose checksums the run record "Release 1.0" gives.
+
+Hand-off
+--------
+
+``make handoff GRADE=1200`` compared both LEF abstracts with the 1.0 GHz grade's (outline, 626 tile pins and
+561 cluster pins, every signal and supply shape equal) and wrote the grade's 17 views, the two spare-cell
+lists among them, into ``build/handoff_1200``:
+
+.. code-block:: text
+
+   2f06c5c5a4f7e44b66c2b429dd65d912b700691791c03f6ecdb47d2217e537b4  attn_tile.lef
+   16881074b56527ad4f02585bd47eea8e25fb988e4e7ec5d9273b911b2cf33866  attn_tile_ss.lib
+   d5ed4e72e23f0ac3343074432288efd6df8d2e407bd012291d898c0e6d885964  attn_tile_tt.lib
+   9f484df84fc618aadf38acab9598c312424ff3aa999bea2578b57efe9d2901ee  attn_tile_ff.lib
+   869262c69a98429d637be1bbe62a577eeb9963fcd178dd3a4ff67ddeeaef6669  attn_tile.v
+   c5b5427526b5489f16438eb836cad2c999dbfef0815c433729e030f1dfb1672d  attn_tile.spef
+   d4a376ba5b287bbc3388ce3a8bdf52fe613b6e93a033609ec094ca7b8df661ae  attn_tile.gds
+   23f118666884e6b6d58897d6309e45a9a25a9b10eadfb42b0bf5685d5c0b9432  attn_cluster.gds
+   cf88b19cae6a2d14ce5a3004ea8777cc9582643557c9eba6c9bef29b956d9aae  attn_cluster.v
+   cb2e240de6fc8623e1082e7ba9116837de82c26d1078588ea8f2397b49ab0c9b  attn_cluster.spef
+   5e5c1bb977bb5c00d2809354dfa1eaa2e1a0610a29043948b6a7bb240639487c  attn_cluster_func.sdc
+   a80dc0ca8e165396548f81cf61d1073eb526e9ba4ae582120ccfa04f735990cb  attn_cluster_shift.sdc
+   ab934ca19c6ff436039812da385f4c8f6b4f9cb195c54766ff01b88d4c0332da  attn_cluster.lef
+   88b5676e6029d9ab3007870b3adac0975ee95916dd08e8d06e8332a7bdfc6e6c  attn_cluster_ss.lib
+   c527d7b0995f5b4bb04b7d08a6643666a94d8c0380c7113a40f25b7d220eb115  attn_cluster_ff.lib
+   f55c0e379c87e196291d1c809d20fe611a91fee30d4f6a036633ed5574829749  attn_tile_spares.txt
+   525297fe8f5df535e7900b822940b09e8f37abb6c733f8f04eff0712a3a48344  attn_cluster_spares.txt
