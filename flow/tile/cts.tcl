@@ -61,6 +61,72 @@ proc remove_root_repeaters {port} {
 }
 puts "clock buffers removed below the root: [remove_root_repeaters clk_core]"
 
+# Clock buffers under the supply straps (where a grade's settings ask for it)
+# A clock buffer switches every cycle, and the static drop of a tile peaks where one draws its current
+# along the thin M1 and M2 rails to a strap about 1.5 um away. Each buffer of the tree is moved so that
+# its centre lies between the VDD and VSS straps nearest to it, where its rails meet the straps' vias,
+# and the placement is legalized again before timing repair.
+proc strap_pair_centres {layer_name} {
+  set block [ord::get_db_block]
+  set centres {}
+  foreach net_name {VDD VSS} {
+    set xs {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer_name} {
+          lappend xs [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        }
+      }
+    }
+    dict set centres $net_name [lsort -integer -unique $xs]
+  }
+  set pairs {}
+  foreach x [dict get $centres VDD] {
+    set best {}
+    foreach y [dict get $centres VSS] {
+      if {$best eq {} || abs($y - $x) < abs($best - $x)} { set best $y }
+    }
+    lappend pairs [expr {($x + $best) / 2}]
+  }
+  return [lsort -integer $pairs]
+}
+proc place_clock_buffers_under_straps {layer_name} {
+  set block [ord::get_db_block]
+  set pairs [strap_pair_centres $layer_name]
+  if {![llength $pairs]} { error "no $layer_name straps to place clock buffers under" }
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_x [lindex [$row getOrigin] 0]
+  set core [$block getCoreArea]
+  set moved 0
+  set shift 0
+  foreach inst [$block getInsts] {
+    set out [clock_output_net $inst]
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} { continue }
+    if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    set centre [expr {$x + $width / 2}]
+    set best [lindex $pairs 0]
+    foreach pair $pairs {
+      if {abs($pair - $centre) < abs($best - $centre)} { set best $pair }
+    }
+    set new_x [expr {$row_x + round(double($best - $width / 2 - $row_x) / $site_width) * $site_width}]
+    set new_x [expr {max([$core xMin], min($new_x, [$core xMax] - $width))}]
+    if {$new_x != $x} {
+      incr shift [expr {abs($new_x - $x)}]
+      $inst setLocation $new_x $y
+      incr moved
+    }
+  }
+  puts [format "clock buffers moved under the straps: %d, %.1f um in all" $moved \
+    [expr {double($shift) / [$block getDbUnitsPerMicron]}]]
+  detailed_placement
+}
+if {[info exists clock_buffers_under_straps] && $clock_buffers_under_straps} {
+  place_clock_buffers_under_straps $strap_layer
+}
+
 # port budgets after the tree
 # The SDC counts the port budgets from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1

@@ -20,3 +20,11 @@ lappend fill_cells FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 # Groups spread over the core. The tree, hold buffers and repair add about a tenth to the cell area after
 # placement, so a share of 1.7% there ends near 1.5% of the final cell area.
 set spare_share 0.017
+
+# clock tree
+# The first whole sign-off of the grade's tile read its worst static drop (0.74 mV on VSS, 0.106%) at a
+# leaf clock buffer midway between two straps, and the next ones at other clock buffers: at 1.2 GHz each
+# leaf buffer draws about 18 uA, which runs along the 0.018 um M1 and M2 rails to the straps. The tree's
+# buffers now sit between a VDD and a VSS strap (cts.tcl), so that the drop of tile and top together
+# stays within the released 1.31%.
+set clock_buffers_under_straps 1
