@@ -95,11 +95,15 @@ handoff: $(HANDOFF_FILES) $(if $(GRADE_NAME),check-lef-grades)
 # may stand open and each level's figures must agree with runs/signoff.csv, the project's own checks,
 # the hand-off, and the inputs of the release record. The figures are recorded beforehand, in whole
 # runs of their own.
-.PHONY: release release-grade release-record
+# The two grades run side by side, two jobs of THREADS threads at a time in all. Their layouts and views
+# come first, since the 1.2 GHz grade's hand-off compares its abstracts with the 1.0 GHz grade's.
+.PHONY: release release-layout release-grade release-record
 release:
 	git diff --quiet HEAD || { git status --short --untracked-files=no; echo "release: the checkout has changes"; exit 1; }
-	$(MAKE) release-grade GRADE=1000
-	$(MAKE) release-grade GRADE=1200
+	$(MAKE) -j2 release-layout release-layout-1200
+	$(MAKE) -j2 release-grade release-grade-1200
+
+release-layout: final-tile views-tile gds-top views-top
 
 release-grade:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
