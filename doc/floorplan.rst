@@ -397,6 +397,13 @@ and their vias, which the supply pins fix. The grade takes the last row. Its den
 each SRAM's M4 stripes twice the vias, and the column keeps 0.312 um straps, because wider ones there
 beside the denser SRAM grid left the router thousands of violations.
 
+The tile's grid below its M5 pins is its own, and its drop is set by where the clock buffers sit. At
+1.2 GHz a leaf buffer draws about 18 uA, and one halfway between two straps sends it 1.5 um along the
+0.018 um M1 and M2 rails: the tile's worst drop, 0.106%, was at such a buffer. The grade's tree stage
+therefore moves every buffer of the tree between the nearest VDD and VSS straps, where its rails meet
+the strap vias, before timing repair. The tile's drop fell to 0.076%, and tile and top together to
+1.283% (run record "Layout of the 1.2 GHz grade", section "Clock buffers under the tile's straps").
+
 Clock split
 ~~~~~~~~~~~
 

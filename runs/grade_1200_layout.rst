@@ -109,3 +109,35 @@ straps and their vias, which the supply pins fix. The last row keeps more of the
 than 0.504 um straps. The first of the two later trials is the grade's setting. With the tile's own
 0.11% (its sign-off) the cluster stays just above the released 1.31%: see "Sign-off of the 1.2 GHz
 grade".
+
+Clock buffers under the tile's straps
+-------------------------------------
+
+The sign-off drop of the tile, 0.106% (0.74 mV on VSS), was the part of the cluster's 1.314% still open
+to change, since the tile's grid below its M5 pins is its own. Its voltage file put the worst point at
+``clkbuf_leaf_14_clk_core``, a BUFx12 about 1.2 um from the nearest VSS strap on either side, and the
+next fourteen points at other leaf and gate-branch clock buffers and the cells beside them, while the
+mean drop was 0.04 mV. At 1.2 GHz each leaf buffer draws about 18 uA (13 uW in the run's power list),
+which runs along the 0.018 um M1 and M2 rails to the strap vias.
+
+The tree stage (``flow/tile/cts.tcl``) now moves every buffer of the tree so that its centre lies
+between the nearest VDD and VSS straps, and legalizes the placement before timing repair; only the
+grade sets the option (``flow/tile/grade_1200.tcl``). The 1.0 GHz grade's tree stage gave the same
+database as before. On the rebuilt tile (``make final-tile views-tile GRADE=1200``, 2 minutes at 8
+threads):
+
+========================= ============ ========== ========= ========== ===================================
+stage                     setup, SS    hold, FF   overflow  DRC        cells, area, utilization
+========================= ============ ========== ========= ========== ===================================
+clock tree and repair     +10.3 ps     +9.3 ps                         31,575, 5,113.9 um2, 65.2%
+global route and repair   +10.1 ps     +11.1 ps   1 track              31,900, 5,130.4 um2, 65.4%
+detailed route, extracted +11.7 ps     +12.4 ps             0 (router) 31,900, 5,130.4 um2, 65.4%
+========================= ============ ========== ========= ========== ===================================
+
+672 buffers moved, 505 um in all, and legalization moved no cell more than 1.6 um. The tree's latest
+register at SS came 2.6 ps later (238.0 against 235.4 ps). ``signoff run signoff/attn_tile_1200.toml
+--only power,ir`` then read 0.0756% (0.53 mV, VSS, at ``clkbuf_leaf_19_clk_core``, which now sits
+under its straps beside another leaf buffer) and 5.82 mW. The top was rebuilt on this tile
+(``make gds-top GRADE=1200``, 10 minutes); its flow's clock figures at SS are 309.3 to 313.6 ps at the
+tile pins, 509.3 ps at the top's registers and 512.6 ps at the tiles' registers (means), insertion
+535.1 ps and skew 49.2 ps, and at FF 294.4, 298.0, 310.5 and 30.1 ps.

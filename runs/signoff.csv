@@ -26,19 +26,19 @@ attn_cluster_1200,bench_lanes,16
 attn_cluster_1200,bench_load_end_ns,4050.32
 attn_cluster_1200,bench_load_start_ns,2509.09
 attn_cluster_1200,block_cycles_over_lanes,52
-attn_cluster_1200,cell_area_um2,1918.26
+attn_cluster_1200,cell_area_um2,1952.67
 attn_cluster_1200,core_area_um2,88037.1
 attn_cluster_1200,die_area_um2,88037.1
 attn_cluster_1200,excepted_endpoints,188
 attn_cluster_1200,exceptions,18
-attn_cluster_1200,hold_slack_ns,0.008531
+attn_cluster_1200,hold_slack_ns,0.010047
 attn_cluster_1200,max_delays_ns,0.833
 attn_cluster_1200,period_ns,0.833
-attn_cluster_1200,power_mw,112.969
+attn_cluster_1200,power_mw,112.471
 attn_cluster_1200,setup_slack_ns,0
-attn_cluster_1200,synth_cells,5939
+attn_cluster_1200,synth_cells,5951
 attn_cluster_1200,timed_endpoints,16796
-attn_cluster_1200,wire_length_um,243886
+attn_cluster_1200,wire_length_um,245166
 attn_tile,bench_block_cycles,308
 attn_tile,bench_idle_end_ns,7026.5
 attn_tile,bench_idle_start_ns,5026.5
@@ -63,15 +63,15 @@ attn_tile_1200,bench_idle_start_ns,4217.12
 attn_tile_1200,bench_lanes,16
 attn_tile_1200,bench_load_end_ns,4050.32
 attn_tile_1200,bench_load_start_ns,2509.09
-attn_tile_1200,cell_area_um2,5144.23
+attn_tile_1200,cell_area_um2,5133.3
 attn_tile_1200,core_area_um2,7842.87
 attn_tile_1200,die_area_um2,8230.12
 attn_tile_1200,excepted_endpoints,661
 attn_tile_1200,exceptions,3
-attn_tile_1200,hold_slack_ns,0.001822
+attn_tile_1200,hold_slack_ns,0.01043
 attn_tile_1200,period_ns,0.833
-attn_tile_1200,power_mw,5.89406
-attn_tile_1200,setup_slack_ns,0.017026
+attn_tile_1200,power_mw,5.82207
+attn_tile_1200,setup_slack_ns,0.017984
 attn_tile_1200,synth_cells,26065
 attn_tile_1200,timed_endpoints,29134
-attn_tile_1200,wire_length_um,168981
+attn_tile_1200,wire_length_um,171276
