@@ -402,7 +402,7 @@ The tile's grid below its M5 pins is its own, and its drop is set by where the c
 0.018 um M1 and M2 rails: the tile's worst drop, 0.106%, was at such a buffer. The grade's tree stage
 therefore moves every buffer of the tree between the nearest VDD and VSS straps, where its rails meet
 the strap vias, before timing repair. The tile's drop fell to 0.076%, and tile and top together to
-1.283% (run record "Layout of the 1.2 GHz grade", section "Clock buffers under the tile's straps").
+1.282% (run record "Layout of the 1.2 GHz grade", section "Clock buffers under the tile's straps").
 
 Clock split
 ~~~~~~~~~~~
@@ -414,17 +414,20 @@ skew limit falls to 83 ps, a tenth of the period, which takes the skew margin fr
 ============================================== ============ ============ ==========================
 part (SS)                                      insertion    skew         measured, 1.2 GHz grade
 ============================================== ============ ============ ==========================
-top, port through root gate to each tile pin   330 ps       20 ps        307.3 to 311.6 ps
-tile tree, from the pin to its latest register 230 ps       35 ps        228.8 ps, 197.9 ps mean
-top registers and SRAMs against the tiles'                  25 ps        -22.8 to +7.0 ps
+top, port through root gate to each tile pin   330 ps       20 ps        309.3 to 313.6 ps
+tile tree, from the pin to its latest register 230 ps       35 ps        233.6 ps, 200.6 ps mean
+top registers and SRAMs against the tiles'                  25 ps        -26.6 to +9.2 ps
 mean register arrival
 margin                                         35 ps        3 ps
-total                                          595 ps       83 ps        526.9 ps, 42.2 ps
+total                                          595 ps       83 ps        534.4 ps, 48.1 ps
 ============================================== ============ ============ ==========================
 
 The tile pins and the top against the tiles come from the routed top's own clock report
 (``5_2_route_clock.rpt``, without derating), the tile's tree from its routed stage (latest register,
 with the tile's pin driven by a port driver) and its sign-off (mean), and the totals from the flat
-clock check (run record "Sign-off of the 1.2 GHz grade"). The mean arrival at the top's registers,
-at which the chip balances each cluster, is 517.6, 375.1 and 294.6 ps at SS, TT and FF, within 10 ps of
-the 1.0 GHz grade's 525.7, 379.8 and 296.7 ps, so both grades look alike to the chip's clock tree.
+clock check (run record "Sign-off of the 1.2 GHz grade"). Since the grade's tile moves its clock
+buffers under the straps, its tree takes 233.6 ps, 3.6 ps over its share, and the earliest of the top's
+registers stands 26.6 ps before the tiles' mean, 1.6 ps over that share; the margin takes both, and the
+totals stay within 595 and 83 ps. The mean arrival at the top's registers, at which the chip balances
+each cluster, is 521.8, 378.2 and 296.8 ps at SS, TT and FF (sign-off's ``clocks``), within 10 ps of the
+1.0 GHz grade's 525.7, 379.8 and 296.7 ps, so both grades look alike to the chip's clock tree.

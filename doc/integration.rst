@@ -33,18 +33,18 @@ load port budget, max (in and out)       400 ps                       334 ps
 result port budget, max (in and out)     450 ps                       375 ps
 scan ports of ``clk_core``, func         500 ps                       417 ps
 crossings and reset inputs, bound        1,000 ps                     833 ps
-mean arrival at the top's registers      525.7 / 379.8 / 296.7 ps     517.6 / 375.1 / 294.6 ps
+mean arrival at the top's registers      525.7 / 379.8 / 296.7 ps     521.8 / 378.2 / 296.8 ps
 (SS / TT / FF)
-latest register (SS / TT / FF)           527.3 / 390.0 / 310.8 ps     526.9 / 389.2 / 310.8 ps
-skew across the cluster, SS              41.0 ps                      42.2 ps
-power at TT on the workload              91.9 mW                      113.0 mW
+latest register (SS / TT / FF)           527.3 / 390.0 / 310.8 ps     534.4 / 394.7 / 315.8 ps
+skew across the cluster, SS              41.0 ps                      48.1 ps
+power at TT on the workload              91.9 mW                      112.5 mW
 supply current at 0.70 V                 131 mA                       161 mA
-static drop, tile and top                0.07% + 1.24% = 1.31%        0.106% + 1.208% = 1.314%
-left to the chip grid of the 2%          0.69%                        0.686%
+static drop, tile and top                0.07% + 1.24% = 1.31%        0.076% + 1.207% = 1.282%
+left to the chip grid of the 2%          0.69%                        0.718%
 ======================================== ============================ ============================
 
 The APB port and the shift mode are the same in both grades. A chip that balances its clusters at the
-mean arrival sees the 1.2 GHz grade 8.1 ps earlier at SS than the 1.0 GHz grade, which the outside share
+mean arrival sees the 1.2 GHz grade 3.9 ps earlier at SS than the 1.0 GHz grade, which the outside share
 of each budget has to cover as described under "Balancing 32 clusters". At the 1.2 GHz grade's
 activity the 32 clusters draw about 3.6 W.
 

@@ -189,21 +189,30 @@ tile's abstract views taken before routing, are estimates.
      - 4 tracks at global route
      - 0 (router)
      - 12,699 cells, 1,937 um2, 13.7% SLVT
+   * - ``grade_1200_layout.rst``, tile, clock buffers under the straps
+     - tile, 1.2 GHz
+     - detailed route
+     - +11.7
+     - 0
+     - +12.4 (FF)
+     - 1 track at global route
+     - 0 (router)
+     - 31,900 cells, 5,130 um2, 65.4%, drop 0.076%
    * - ``grade_1200_signoff.rst``, tile
      - tile, 1.2 GHz
      - SIGNOFF PASS, with ``--record``
-     - +17.0
+     - +18.0
      - 0
-     - +1.8 (FF)
+     - +10.4 (FF)
      - 0
      - 0 on 36 of 100 windows
-     - 31,881 cells, 5,144 um2, 5.89 mW
+     - 31,967 cells, 5,133 um2, 5.82 mW
    * - ``grade_1200_signoff.rst``, top
      - top, 1.2 GHz
      - SIGNOFF PASS, with ``--record``
-     - +44.4 func, 0 in shift
+     - +39.8 func, 0 in shift
      - 0
-     - +8.5 (FF)
+     - +10.0 (FF)
      - 0
      - 0 on 188 of 940 windows
-     - 12,316 cells, 1,918 um2, 113.0 mW with the tiles
+     - 12,679 cells, 1,953 um2, 112.5 mW with the tiles

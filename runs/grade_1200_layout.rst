@@ -107,8 +107,8 @@ A first trial at 0.24 um stopped in the power grid stage, since M5's width table
 0.312 and so on. Beyond 0.2 um the drop hardly falls, so most of what is left lies in the M6 and M7
 straps and their vias, which the supply pins fix. The last row keeps more of the column's M5 tracks free
 than 0.504 um straps. The first of the two later trials is the grade's setting. With the tile's own
-0.11% (its sign-off) the cluster stays just above the released 1.31%: see "Sign-off of the 1.2 GHz
-grade".
+0.11% (its first sign-off) the cluster stayed just above the released 1.31%, which the next section
+takes up.
 
 Clock buffers under the tile's straps
 -------------------------------------
