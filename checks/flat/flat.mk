@@ -158,8 +158,9 @@ check-flat-clock-selftest: flat-inputs
 	  FLAT_INSERTION_LIMIT_PS=1e9 FLAT_SKEW_LIMIT_PS=$$limit \
 	  $(expect_failure) $(FLAT_SELFTEST)/slow_root.log 'skew [0-9.]+ ps is over' $(PNR) checks/flat/clock_tree.tcl
 
-# The loaded window's dump given as the idle one, so that the clocks run, must fail the ratio.
-check-flat-power-selftest: flat-inputs
+# The loaded window's dump given as the idle one, so that the clocks run, must fail the ratio. The ratio
+# is taken against the loaded window's power from the check itself, which must therefore come first.
+check-flat-power-selftest: check-flat-power
 	mkdir -p $(FLAT_SELFTEST)
 	$(call flat_selftest_env,$(FLAT_POWER_CORNER)) FLAT_WINDOW=idle FLAT_ACTIVITY=$(FLAT)/activity/load.vcd \
 	  FLAT_ACTIVITY_SCOPE=power_trace/bench/dut \
