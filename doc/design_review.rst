@@ -142,3 +142,71 @@ since the first synthesis counted 24,922 tile cells at 16 and 22,832 at 8, and 1
 28,000 estimate (see "Size" in the specification). They left three points open that were not failing:
 the skew plan had no margin (20 ps now), the top's clock path to the far row was close to its budget
 (now on M6 and M7), and the fold needs M3 as well as M5 in the east margin.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The grade's plan, its limits and its work were read in one pass by a reviewer who had no part in
+writing them, against the requirements and release 1.0's records. That review numbers its five
+findings 12 to 16, and the table keeps its numbers; they are not rows 12 to 14 above. The last column
+gives the runs of release 1.1 (run records "Sign-off of the 1.2 GHz grade" and "Release 1.1").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - 12
+     - The released outline cannot hold the grade under the 58% sizing rule: 93 um2 more scan area
+       moves the tile's core from 88.56 to 90.72 um, and with one RTL the 1.0 GHz grade would move
+       too.
+     - high
+     - The grade's tile keeps the released core whatever its utilization, within 70% at the end of the
+       flow; RTL stages would be charged against it first and switched on by a define. The grade
+       needed none, so both grades synthesize the same sources.
+     - the LEF comparison of both grades (``make check-lef-grades``, run by the grade's hand-off), the
+       tile's utilization check, and the utilization at each stage in the layout record
+     - passes: both LEFs equal pin for pin (626 and 561 pins), the tile at 65.5% of the 88.56 um core,
+       and the 1.0 GHz grade's netlists and views byte for byte release 1.0's
+   * - 13
+     - With the SRAMs at 6.0 and 2.4 mW the top's drop reaches about 1.49% against 1.5%, and the M6 and
+       M7 straps are the supply pins, so the chip's share shrinks.
+     - high
+     - The grid below the supply pins is stronger (M5 straps of 0.312 um in the column and 0.408 um,
+       1.08 um apart, over the SRAMs), the tile's clock buffers sit between its straps, and the
+       cluster's total is held at release 1.0's 1.31%.
+     - sign-off ``ir`` at both levels of the grade, ``make check-grade-figures-1200``, the integration
+       notes' grade table
+     - passes: 0.076% (tile) and 1.207% (top), 1.282% together, leaving 0.718% to the chip grid
+   * - 14
+     - Sign-off's bar on port registers shrinks to 41.7 ps, against 43.0 ps on the released top, and the
+       chip balances each cluster at its mean insertion.
+     - medium
+     - No useful skew, on port registers or elsewhere; the grade's mean insertion stays within 10 ps of
+       release 1.0's at each corner.
+     - sign-off ``clocks`` at the grade's top, ``make check-grade-figures-1200``, the flat clock check
+     - passes: port registers 24.7 ps in func and 33.6 ps in shift at SS; mean arrival 521.8, 378.2
+       and 296.8 ps; insertion 534.4 ps and skew 48.1 ps at SS
+   * - 15
+     - A tile RTL stage can add a mutant survivor that the locked bench cannot answer, since the tile
+       catches 26 of 30, exactly the bar.
+     - medium
+     - The mutant check runs on the grade's RTL before a stage is built on; a survivor stays open with
+       its argument, and the bench is not edited. The grade added no stage.
+     - sign-off ``mutants`` at both levels of the grade
+     - passes: tile 26 of 30 and 17 of 20, top 27 of 30 and 16 of 20, the same draws and survivors
+       as the 1.0 GHz grade
+   * - 16
+     - Spare flops as first written fail scan or the tree: tied scan spares on no chain, plain flops
+       that break full scan once used, dont_touch flops that stop the tree builder.
+     - medium
+     - Spare flops are scan flops with D tied, on the chains and the clock tree, without dont_touch;
+       spare gates have tied inputs and are dont_touch.
+     - the scan check of the grade's final netlists, the spare-cell lists in the grade's hand-off
+     - passes: 58,483 flops on 35 chains with the spare flops, 11,727 bits shifted with no error; 640
+       spare cells in the tile and 240 in the top listed
