@@ -95,7 +95,8 @@ ci-power-sources: pdn-top
 
 # self-tests, each on a bad input
 check-selftest: check-fourstate-selftest check-cellmix-selftest check-tile-links-selftest check-scan-selftest \
-  check-power-sources-selftest check-lef-grades-selftest $(if $(GRADE_NAME),check-grade-figures-selftest)
+  check-power-sources-selftest check-lef-grades-selftest \
+  $(if $(GRADE_NAME),check-grade-figures-selftest check-utilization-tile-selftest)
 
 # The RTL copy loses the reset of the TLAST register, which then stays unknown while the port is idle.
 check-fourstate-selftest:
@@ -202,7 +203,7 @@ check_grade_limits = --period-ps $(CORE_PERIOD) --cycles 308 --energy-nj 28.3 --
   --arrival-ps SS=525.7 TT=379.8 FF=296.7 --arrival-tolerance-ps 10 --tile-report $(CHECK_TILE_REPORT) \
   --drop-pct 1.31
 
-.PHONY: check-grade-figures check-grade-figures-selftest check-utilization-tile
+.PHONY: check-grade-figures check-grade-figures-selftest check-utilization-tile check-utilization-tile-selftest
 
 check-grade-figures:
 	$(python_check) checks/grade_figures.py $(CHECK_TOP_REPORT) $(check_grade_limits)
@@ -237,3 +238,13 @@ check-utilization-tile:
 	test -s $(CHECK_TILE_FINAL_DEF) || { echo "check-utilization-tile: missing $(CHECK_TILE_FINAL_DEF)"; exit 1; }
 	CHECK_STAGE=final CHECK_DEF=$(CHECK_TILE_FINAL_DEF) \
 	  $(call pnr_stage,flow/tile/check_floorplan.tcl,$(CHECKS)/logs/check_final_tile.log)
+
+# The same final DEF against a budget of 60% in place of the grade's 70% must fail.
+check-utilization-tile-selftest:
+	mkdir -p $(CHECK_SELFTEST)
+	test -s $(CHECK_TILE_FINAL_DEF) || { echo "check-utilization-tile: missing $(CHECK_TILE_FINAL_DEF)"; exit 1; }
+	{ echo 'source $(abspath $(TILE_GRADE_SETTINGS))'; echo 'set utilization_budget 0.60'; } \
+	  > $(CHECK_SELFTEST)/utilization_budget.tcl
+	$(expect_failure) $(CHECK_SELFTEST)/utilization_budget.log 'utilization [0-9.]+% is over the budget of 60%' \
+	  env CHECK_STAGE=final CHECK_DEF=$(CHECK_TILE_FINAL_DEF) TILE_GRADE_SETTINGS=$(CHECK_SELFTEST)/utilization_budget.tcl \
+	  $(PNR) flow/tile/check_floorplan.tcl
