@@ -22,8 +22,8 @@ The 1.2 GHz grade
 The faster part of the chip runs ``clk_core`` at 1.2 GHz (0.833 ns) and takes ``attn_cluster`` of the
 1.2 GHz grade (``build/handoff_1200``). Its outline, signal pins, supply pins and feed points are those
 of the 1.0 GHz grade, and both grades' LEF abstracts are equal pin for pin, so the chip's floorplan,
-power grid, clock tree and software take either one unchanged. The figures come from the run record
-"Sign-off of the 1.2 GHz grade", whose layouts have not yet been through a release run.
+power grid, clock tree and software take either one unchanged. The figures come from the run records
+"Sign-off of the 1.2 GHz grade" and "Release 1.1", whose release run rebuilt the same layouts.
 
 ======================================== ============================ ============================
 item                                     1.0 GHz grade                1.2 GHz grade

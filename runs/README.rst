@@ -216,3 +216,30 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 on 188 of 940 windows
      - 12,679 cells, 1,953 um2, 112.5 mW with the tiles
+   * - ``release_1_1.rst``, tile and top, 1.0 GHz
+     - tile and top
+     - SIGNOFF PASS under the release bars, clean clone, both grades
+     - as release 1.0
+     - 0
+     - as release 1.0
+     - 0
+     - as release 1.0
+     - netlists, SPEF, GDS and views byte for byte release 1.0's
+   * - ``release_1_1.rst``, tile, 1.2 GHz
+     - tile, 1.2 GHz
+     - SIGNOFF PASS under the release bars, clean clone
+     - +18.0
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0 on 36 of 100 windows
+     - 31,967 cells, 5,133 um2, 5.82 mW
+   * - ``release_1_1.rst``, top, 1.2 GHz
+     - top, 1.2 GHz
+     - SIGNOFF PASS under the release bars, clean clone
+     - 0 (shift, latch borrowing), +39.8 func
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 on 188 of 940 windows
+     - 12,679 cells, 88,037 um2 die, 112.5 mW
