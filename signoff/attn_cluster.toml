@@ -1,4 +1,5 @@
-include = ["signoff/attn_cluster.limits.toml", "signoff/attn_cluster_common.toml"]
+include = ["signoff/attn_cluster.limits.toml", "signoff/attn_cluster_common.toml",
+  "signoff/attn_cluster_apb_rev1.toml"]
 design = "design.json"
 # The top reads eight routed tiles in its GDS, so layout checks get more time.
 patience = 4

@@ -1,4 +1,5 @@
-include = ["signoff/attn_cluster_1200.limits.toml", "signoff/attn_cluster_common.toml"]
+include = ["signoff/attn_cluster_1200.limits.toml", "signoff/attn_cluster_common.toml",
+  "signoff/attn_cluster_apb_rev1.toml"]
 design = "designs/attn_cluster_1200.json"
 # The top reads eight routed tiles in its GDS, so layout checks get more time.
 patience = 4
