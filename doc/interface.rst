@@ -162,9 +162,34 @@ offset name    access reset        fields
 0x004  STATUS  RO     see below    bit 0 CORE_RESET: the core is in reset. Bit 1 BUSY: a group is in the
                                    cluster
 0x008  GROUPS  RO     0x0000_0000  bits 15:0 groups whose last result beat was accepted, modulo 2^16
-0x00C  ERROR   RW1C   0x0000_0000  bit 0 LOAD: a load order error was seen. Writing 1 clears it
-0x010  ID      RO     0x4154_1001  bits 15:8 LANES (0x4154_0801 for 8 lanes)
+0x00C  ERROR   RW1C   0x0000_0000  bit 0 LOAD: a load order error was seen. Writing 1 clears it.
+                                   Revision 2 only: bit 1 NAN, a result row of NaN was sent. Writing 1
+                                   clears it
+0x010  ID      RO     see below    bits 7:0 revision, bits 15:8 LANES, bits 31:16 0x4154
 ====== ======= ====== ============ ==========================================================================
+
+Two revisions of the register map exist. Revision 1 is the 1.0 GHz grade and the first release of
+the 1.2 GHz grade. Revision 2 is a metal-only change of the 1.2 GHz grade that adds ``ERROR.NAN``.
+
+======== ============== ====================== ===============
+revision ID, 16 lanes   ERROR fields           ID, 8 lanes
+======== ============== ====================== ===============
+1        0x4154_1001    bit 0 LOAD             0x4154_0801
+2        0x4154_1002    bit 0 LOAD, bit 1 NAN  0x4154_0802
+======== ============== ====================== ===============
+
+``ERROR.NAN`` is set by an accepted result beat whose first value is the BF16 NaN that a NaN row
+drains as: ``m_result_tvalid`` and ``m_result_tready`` high and ``m_result_tdata[15:0]`` equal to
+0x7FC0 in all 16 bits. A NaN row gives eight such beats and a finite row none. An infinity (0x7F80
+or 0xFF80) is not a NaN row and does not set the bit. The bit is set within eight ``pclk`` cycles of
+that beat, as ``ERROR.LOAD`` is after an order error. Because the event is taken at the port, the
+bit belongs to results that the host has already received. A host that reads ERROR after each group
+has been read out, and clears it, sees the flag of that group. The next group may already be
+draining into the results buffer, but its rows do not count until they are sent.
+
+A write to ERROR with ``apb_pstrb[0]`` set clears ``NAN`` if ``apb_pwdata[1]`` is 1 and ``LOAD``
+if ``apb_pwdata[0]`` is 1. A new event and a clear of the same bit in one ``pclk`` cycle leave the
+bit set.
 
 ``ENABLE`` is sampled when the sequencer starts a group, which is when it begins to send the
 group's query to the tiles. A group that has started runs to its end whatever ``ENABLE`` does
@@ -175,7 +200,7 @@ later, and no group starts while ``ENABLE`` is 0. A write to ``CTRL`` reaches th
 is accepted, and while any block or query of it is held in the buffers. Both STATUS bits read 0
 when the cluster is idle out of reset.
 
-STATUS, GROUPS and ``ERROR.LOAD`` come from the core through a request and acknowledge handshake
+STATUS, GROUPS, ``ERROR.LOAD`` and ``ERROR.NAN`` come from the core through a request and acknowledge handshake
 that repeats every three or four ``pclk`` cycles. A change in the core shows in the registers within
 eight ``pclk`` cycles. Across an APB reset it shows within eleven ``pclk`` cycles after the reset is
 released, and which of the rounds around the reset the registers keep is not fixed. ``CORE_RESET`` passes a two-flop
@@ -218,17 +243,17 @@ case the group begins with it. A result beat waiting at the port is withdrawn (`
 falls on edge 3) and is not sent again.
 
 The APB registers keep their values, except that GROUPS reads 0 once ``CORE_RESET`` reads 1 and
-stays 0 until a group completes after release. ``ERROR.LOAD`` is kept, but an order error in the
-last eight ``pclk`` cycles before the core reset may not reach it. APB transfers complete as usual
-during a core reset.
+stays 0 until a group completes after release. ``ERROR.LOAD`` and ``ERROR.NAN`` are kept, but an
+order error or a NaN result beat in the last eight ``pclk`` cycles before the core reset may not
+reach them. APB transfers complete as usual during a core reset.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 CTRL and ERROR return to 0. GROUPS keeps its value, and STATUS is refreshed after release. The core
 keeps running: a group that has started completes and its results come out, and the next group
-waits until ``ENABLE`` is set again. An order error in the last eight ``pclk`` cycles before the
-reset may be lost, since ``ERROR.LOAD`` is being cleared anyway. A transfer in progress when
+waits until ``ENABLE`` is set again. An order error or a NaN result beat in the last eight ``pclk``
+cycles before the reset may be lost, since ERROR is being cleared anyway. A transfer in progress when
 ``apb_pready`` drops completes once the reset is over, and a write then takes effect.
 
 Shared buffers
@@ -251,6 +276,8 @@ a group's last block and a reserved results buffer      The block waits until th
                                                         result beat is accepted
 drain and result read-out                               Never meet, because of the reservation above
 a load order error and a clear of ERROR.LOAD in the     ``ERROR.LOAD`` stays set
+same ``pclk`` cycle
+a NaN result event and a clear of ERROR.NAN in the      ``ERROR.NAN`` stays set (revision 2)
 same ``pclk`` cycle
 an APB write to CTRL and a group start                  The group starts if the core saw ``ENABLE`` at 1
 ======================================================= =====================================================
