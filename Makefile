@@ -347,3 +347,4 @@ signoff-checks: signoff-levels
 	$(MAKE) --keep-going check-flat check-flat-selftest FLAT_STAGE=final
 
 include flow/handoff.mk
+include flow/eco/eco.mk

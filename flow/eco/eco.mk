@@ -1,0 +1,139 @@
+# Revision 2 of the 1.2 GHz grade: a metal-only change of the released top (attn_cluster_1200_eco1)
+
+ECO := build/attn_cluster_1200_eco1
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_DESIGN := designs/attn_cluster_1200_eco1.json
+ECO_CONFIG := signoff/attn_cluster_1200_eco1.toml
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+# The released RTL and bench stay as they are. The revision's sources are a copy with the patches
+# applied, which fails on any hunk that does not apply exactly.
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	sha256sum $(ECO_PATCHES) > $@
+
+# The layout steps need the 1.2 GHz grade's settings, so from the default grade they call make again.
+ifneq ($(GRADE),1200)
+eco-%: FORCE
+	$(MAKE) eco-$* GRADE=1200
+else
+
+# The revision's RTL synthesized as the released grade's top was, against the released tile views.
+# The layout does not use this netlist's gates: it is the reference of the equivalence check.
+ECO_RTL = $(call rtl_files,$(ECO_DESIGN))
+
+.PHONY: eco-synth eco-layout eco-gds
+eco-synth: $(ECO)/synth/attn_cluster.v
+eco-layout: $(ECO)/final/attn_cluster.def
+eco-gds: $(ECO)/final/attn_cluster.gds
+
+$(ECO)/synth/stamp: $(ECO_SRC)/applied tools/synth.tcl $(TOP_SDC) $(TILE_LIB_SS) FORCE
+	$(call stamp,$(SYNTH_LIBS_SS) $(SRAM_LIBS) $(DONT_USE) $(CLOCK_GATE) $(CORE_PERIOD) $(ECO_RTL))
+
+$(ECO)/synth/attn_cluster.v: $(ECO)/synth/stamp
+	$(call synthesize,attn_cluster,$(@D),$(ECO_RTL),$(TOP_SDC),$(SRAM_LIBS) $(TILE_LIB_SS),attn_tile)
+
+# The change on the released grade's final database, in four steps: the spare map's connections, the
+# cut of branches below V4 that lost their pin, the route of the changed nets on M2 to M4 in a scratch
+# layout where every other net is fixed, and the splice of that wiring into the edited layout.
+ECO_LAYOUT := $(ECO)/layout
+eco_env = ECO_LEFS='$(TOP_LEFS)' ECO_NETS=$(ECO_LAYOUT)/eco_nets.txt
+
+$(ECO_LAYOUT)/stamp: $(TOP)/final/attn_cluster.odb eco/rev2_spares.txt flow/eco/edit.tcl flow/eco/def_nets.py \
+  flow/eco/route.tcl flow/eco/fixed_wiring.tcl $(TILE_LEF) FORCE
+	$(call stamp)
+
+$(ECO_LAYOUT)/4_eco.def: $(ECO_LAYOUT)/stamp
+	$(eco_env) ECO_START=$(TOP)/final/attn_cluster.odb ECO_SPARES=eco/rev2_spares.txt ECO_OUT_DEF=$(ECO_LAYOUT)/1_edit.def \
+	  $(call pnr_stage,flow/eco/edit.tcl,$(ECO_LAYOUT)/1_edit.log)
+	$(PNR_LOG_CHECK) $(ECO_LAYOUT)/1_edit.log
+	python3 -B flow/eco/def_nets.py cut $(ECO_LAYOUT)/1_edit.def $(ECO_LAYOUT)/eco_nets.txt \
+	  --output $(ECO_LAYOUT)/2_cut.def --report $(ECO_LAYOUT)/2_cut.rpt
+	$(eco_env) ECO_IN_DEF=$(ECO_LAYOUT)/2_cut.def ECO_DRC=$(ECO_LAYOUT)/3_route_drc.rpt ECO_OUT_DEF=$(ECO_LAYOUT)/3_route.def \
+	  $(call pnr_stage,flow/eco/route.tcl,$(ECO_LAYOUT)/3_route.log)
+	$(PNR_LOG_CHECK) $(ECO_LAYOUT)/3_route.log
+	if grep -q '^violation type' $(ECO_LAYOUT)/3_route_drc.rpt; then \
+	  grep -A2 '^violation type' $(ECO_LAYOUT)/3_route_drc.rpt | head -20; exit 1; fi
+	python3 -B flow/eco/def_nets.py splice $(ECO_LAYOUT)/2_cut.def $(ECO_LAYOUT)/3_route.def $(ECO_LAYOUT)/eco_nets.txt \
+	  --output $@.part --report $(ECO_LAYOUT)/4_splice.rpt
+	mv $@.part $@
+
+# The grade's own final step writes the hand-off files from the changed layout.
+$(ECO)/5_2_route.odb: $(ECO_LAYOUT)/4_eco.def flow/eco/load.tcl
+	$(eco_env) ECO_IN_DEF=$< CLUSTER_OUT=$(ECO) $(call pnr_stage,flow/eco/load.tcl,$(ECO)/logs/5_2_load.log)
+	$(PNR_LOG_CHECK) $(ECO)/logs/5_2_load.log
+
+$(ECO)/final/attn_cluster.def: $(ECO)/5_2_route.odb flow/cluster/finish.tcl flow/eco/settings.tcl $(TOP_SDC) $(CLUSTER_GRADE_FILES)
+	$(top_env) CLUSTER_OUT=$(ECO) CLUSTER_GRADE_SETTINGS=flow/eco/settings.tcl \
+	  $(call pnr_stage,flow/cluster/finish.tcl,$(ECO)/logs/6_final.log)
+	$(PNR_LOG_CHECK) $(ECO)/logs/6_final.log
+
+$(ECO)/final/attn_cluster.odb $(ECO)/final/attn_cluster.v $(ECO)/final/attn_cluster.sdc \
+  $(ECO)/final/attn_cluster.spef: $(ECO)/final/attn_cluster.def
+
+# paths through the new logic at SS and FF
+.PHONY: eco-paths
+eco-paths: $(ECO)/reports/new_paths_ss.rpt $(ECO)/reports/new_paths_ff.rpt
+
+$(ECO)/reports/new_paths_%.rpt: $(ECO)/final/attn_cluster.def flow/eco/new_paths.tcl
+	mkdir -p $(@D)
+	CLUSTER_OUT=$(ECO) CLUSTER_SDC=$(TOP_SDC) ECO_REPORT=$@ \
+	  ECO_CORNER_LIBS='$(if $(filter ss,$*),$(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS),$(LIBS_FF) $(SRAM_LIBS) $(TILE_LIB_FF))' \
+	  $(call pnr_stage,flow/eco/new_paths.tcl,$(ECO)/logs/new_paths_$*.log) > /dev/null
+	$(PNR_LOG_CHECK) $(ECO)/logs/new_paths_$*.log
+	grep -m4 'slack' $@
+
+$(ECO)/final/attn_cluster.gds: $(ECO)/final/attn_cluster.def $(TILE_GDS) flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top attn_cluster \
+	  $(addprefix --lef ,$(abspath $(TOP_LEFS))) $(addprefix --gds ,$(SC_GDS)) --block $(TILE_GDS) \
+	  --allow-empty 'fakeram.*' --out $@.part > $(ECO)/logs/6_gds.log 2>&1 || { tail $(ECO)/logs/6_gds.log; exit 1; }
+	mv $@.part $@
+	tail -1 $(ECO)/logs/6_gds.log
+
+# the spare list with each spare's use
+$(ECO)/final/attn_cluster_spares.txt: $(TOP)/final/attn_cluster_spares.txt eco/rev2_spares.txt flow/eco/spare_list.py
+	python3 -B flow/eco/spare_list.py $< eco/rev2_spares.txt --output $@
+
+# ---------------------------------------------------------------- sign-off and hand-off
+# The revision signs off after the grade's tile, whose run its levels check reads, and beside the
+# grade's top. Its own checks are the grade's, on the changed netlist and DEF, with the patched RTL and
+# bench, and its views and hand-off are the grade's targets on its folders.
+ECO_SIGNOFF := $(SIGNOFF_OUT)/attn_cluster_1200_eco1
+eco_files = GRADE=1200 TOP_FINAL=$(ECO)/final TOP_VIEWS=$(ECO)/views HANDOFF=build/handoff_1200_eco1 \
+  RELEASE=build/release_1200_eco1 CHECK_LEF_TOP_GRADE=$(ECO)/views/attn_cluster.lef
+eco_checks = GRADE=1200 CHECKS=build/checks_1200_eco1 CHECK_DESIGN=$(ECO_DESIGN) \
+  CHECK_TILE_NETLIST=$(TILE_FINAL)/attn_tile.v CHECK_TILE_DEF=$(TILE_FINAL)/attn_tile.def \
+  CHECK_TOP_NETLIST=$(ECO)/final/attn_cluster.v CHECK_TOP_DEF=$(ECO)/final/attn_cluster.def \
+  CHECK_TOP_REPORT=$(ECO_SIGNOFF)/report.json
+eco_flat = GRADE=1200 FLAT_STAGE=final FLAT=build/flat_1200_eco1 FLAT_DESIGN=$(ECO_DESIGN) \
+  FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v FLAT_TOP_SPEF_SS=$(ECO_SIGNOFF)/parasitics/SS.spef \
+  FLAT_TOP_SPEF_TT=$(ECO_SIGNOFF)/parasitics/TT.spef FLAT_TOP_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef
+
+.PHONY: eco-signoff eco-signoff-level eco-checks eco-views eco-handoff eco-release
+signoff-levels: eco-signoff-level
+
+eco-signoff: eco-signoff-level
+	$(MAKE) eco-checks
+
+eco-signoff-level: signoff-tile eco-src $(ECO)/synth/attn_cluster.v $(ECO)/final/attn_cluster.gds
+	signoff run -j $(THREADS) $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+
+eco-checks:
+	$(MAKE) --keep-going checks check-scan-top check-selftest $(eco_checks)
+	$(MAKE) --keep-going check-flat check-flat-selftest $(eco_flat)
+
+eco-views: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluster_spares.txt
+	$(MAKE) views-top $(eco_files)
+
+eco-handoff: eco-views
+	$(MAKE) handoff $(eco_files)
+
+eco-release: eco-checks eco-handoff
+	$(MAKE) release-record $(eco_files) RELEASE_LEVELS='attn_tile_1200 attn_cluster_1200_eco1'
+
+endif

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""The spare-cell list of a changed layout: the released list, with the function that the spare map
+gives each spare in use, and 'spare' for those still tied."""
+import argparse
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('released', help='the released spare list')
+    parser.add_argument('spare_map', help='the change\'s spare map')
+    parser.add_argument('--output', required=True)
+    args = parser.parse_args()
+
+    uses = {}
+    for line in open(args.spare_map):
+        text, _, comment = line.partition('#')
+        fields = text.split()
+        if not fields or not fields[0].startswith('spare_'):
+            continue
+        outputs = [f.split('=', 1)[1] for f in fields[1:] if f.split('=', 1)[0] in ('Y', 'QN')]
+        inputs = [f for f in fields[1:] if f.split('=', 1)[0] not in ('Y', 'QN')]
+        uses[fields[0]] = ' '.join(inputs + [f'-> {o}' for o in outputs]) or '-'
+
+    rows = [line.split() for line in open(args.released)]
+    if rows[0] != ['instance', 'cell', 'x_um', 'y_um']:
+        raise SystemExit(f'{args.released}: unexpected header {rows[0]}')
+    listed = {row[0] for row in rows[1:]}
+    unknown = sorted(set(uses) - listed)
+    if unknown:
+        raise SystemExit(f'spare map names cells that are not spares: {", ".join(unknown)}')
+
+    with open(args.output, 'w') as out:
+        out.write('instance cell x_um y_um state connections\n')
+        for name, cell, x, y in rows[1:]:
+            if name.endswith('_tie'):
+                state = 'tie'
+            else:
+                state = 'used' if name in uses else 'spare'
+            out.write(f'{name} {cell} {x} {y} {state} {uses.get(name, "-")}\n')
+    used = len(uses)
+    left = sum(1 for row in rows[1:] if row[0] not in uses and not row[0].endswith('_tie'))
+    print(f'spare list: {used} spares used, {left} left, written to {args.output}')
+
+
+if __name__ == '__main__':
+    sys.exit(main())
