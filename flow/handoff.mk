@@ -98,10 +98,13 @@ handoff: $(HANDOFF_FILES) $(if $(GRADE_NAME),check-lef-grades)
 # The two grades run side by side, two jobs of THREADS threads at a time in all. Their layouts and views
 # come first, since the 1.2 GHz grade's hand-off compares its abstracts with the 1.0 GHz grade's.
 .PHONY: release release-layout release-grade release-record
+# Revision 2 of the 1.2 GHz grade is changed from that grade's layout, signs off within the grade's
+# sign-off after its tile, and has its own hand-off and record; three jobs run at a time here.
 release:
 	git diff --quiet HEAD || { git status --short --untracked-files=no; echo "release: the checkout has changes"; exit 1; }
 	$(MAKE) -j2 release-layout release-layout-1200
-	$(MAKE) -j2 release-grade release-grade-1200
+	$(MAKE) eco-views
+	$(MAKE) -j3 release-grade release-grade-1200
 
 release-layout: final-tile views-tile gds-top views-top
 
@@ -109,7 +112,9 @@ release-grade:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 	$(MAKE) release-record
+	$(if $(GRADE_NAME),$(MAKE) eco-release)
 
+RELEASE_LEVELS ?= attn_tile$(GRADE_NAME) attn_cluster$(GRADE_NAME)
 release-record:
 	python3 -B flow/release_record.py --signoff $(SIGNOFF_OUT) --handoff $(HANDOFF) --out $(RELEASE) \
-	  --files $(HANDOFF_FILES) -- attn_tile$(GRADE_NAME) attn_cluster$(GRADE_NAME)
+	  --files $(HANDOFF_FILES) -- $(RELEASE_LEVELS)
