@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 """Regular wiring of a metal-only change, edited in DEF.
 
-cut:    removes, from each net that keeps wiring on V4 and above, the branches below V4 that led
-        only to a pin that the net lost.
-splice: gives each changed net the wiring that the router drew for it in the scratch layout, after
-        the wiring that it kept.
+cut:     removes, from each net that keeps wiring on V4 and above, the branches below V4 that led
+         only to a pin that the net lost.
+splice:  gives each changed net the wiring that the router drew for it in the scratch layout, after
+         the wiring that it kept.
+compare: lists the nets whose wiring differs between two layouts, with the layers and length of the
+         wiring added and removed.
 """
 import argparse
+import collections
 import re
 import sys
 
 HELD_LEVEL = 5  # M5 and V4 up stay as released
-STUB_DBU = 96  # with the line ends, 0.12 um of a 0.024 um wire: over M4's minimum area of 0.002 um2
+STUB_DBU = 96  # with the line ends 0.12 um of wire, over the minimum area of M2 to M4 (M4: 0.002 um2)
 
 
 def level(layer):
@@ -139,21 +142,27 @@ def cut(elements, removed, kept):
             if reached and len(left) <= 1:
                 gone.add(i)
                 changed = True
-    # A held via keeps a short piece of the wire below it, or its landing pad alone would break the
-    # minimum area of that layer.
+    # A via left without wire on the layer of a cut segment keeps a short piece of that segment, or its
+    # landing pad alone would break the minimum area of the layer.
     kept = []
     for i, element in enumerate(elements):
         if i not in gone:
             kept.append(element)
             continue
         segment = parsed[i]
+        if len(segment.points) != 2:
+            continue
         for j in neighbours[i]:
-            if j in gone or not parsed[j].held() or len(segment.points) != 2:
+            via = parsed[j]
+            if j in gone or not via.via or segment.levels[0] not in via.levels:
                 continue
-            start = next(p for p in segment.points if parsed[j].covers(p))
+            wired = [k for k in neighbours[j] if k not in gone and not parsed[k].via and segment.levels[0] in parsed[k].levels]
+            if wired:
+                continue
+            start = next(p for p in segment.points if via.covers(p))
             end = segment.points[1] if start == segment.points[0] else segment.points[0]
-            length = min(STUB_DBU, abs(end[0] - start[0]) + abs(end[1] - start[1]))
-            step = (length * ((end[0] > start[0]) - (end[0] < start[0])), length * ((end[1] > start[1]) - (end[1] < start[1])))
+            # toward the segment's old end, and past it where the segment was shorter
+            step = (STUB_DBU * ((end[0] > start[0]) - (end[0] < start[0])), STUB_DBU * ((end[1] > start[1]) - (end[1] < start[1])))
             kept.append(f'{segment.layer} ( {start[0]} {start[1]} ) ( {start[0] + step[0]} {start[1] + step[1]} )')
             break
     return kept, [elements[i] for i in sorted(gone)]
@@ -244,9 +253,52 @@ def command_splice(args):
         out.write(after)
 
 
+def wiring(elements):
+    """Layers and length in um of a list of elements, vias counted by name."""
+    layers = collections.Counter()
+    length = 0
+    for element in elements:
+        parsed = Element(element)
+        if parsed.via:
+            layers[parsed.via] += 1
+        elif len(parsed.points) == 2:
+            (x1, y1), (x2, y2) = parsed.points
+            layers[parsed.layer] += 1
+            length += abs(x2 - x1) + abs(y2 - y1)
+    return layers, length
+
+
+def command_compare(args):
+    _, _, _, before, _ = read_def(args.input)
+    _, _, _, after, _ = read_def(args.final)
+    dbu = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', open(args.final).read(4000)).group(1))
+    rows = []
+    for name in sorted(set(before) | set(after)):
+        old = collections.Counter(split_entry(before[name])[1]) if name in before else collections.Counter()
+        new = collections.Counter(split_entry(after[name])[1]) if name in after else collections.Counter()
+        if old == new:
+            continue
+        added, added_length = wiring(list((new - old).elements()))
+        removed, removed_length = wiring(list((old - new).elements()))
+        held = [e for e in (new - old) + (old - new) if Element(e).held()]
+        rows.append((name, added, added_length / dbu, removed, removed_length / dbu, len(held)))
+    total_added = sum(r[2] for r in rows)
+    total_removed = sum(r[4] for r in rows)
+    print(f'{len(rows)} nets with changed wiring, {total_added:.1f} um added and {total_removed:.1f} um removed')
+    print(f'{"net":28s} {"added um":>9s} {"removed um":>10s}  layers added / removed')
+    for name, added, added_length, removed, removed_length, held in rows:
+        layers = lambda counter: ' '.join(f'{k}:{v}' for k, v in sorted(counter.items())) or '-'
+        print(f'{name:28s} {added_length:9.2f} {removed_length:10.2f}  {layers(added)} / {layers(removed)}')
+        if held:
+            raise SystemExit(f'{name}: {held} elements on V4 or above changed')
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     sub = parser.add_subparsers(dest='command', required=True)
+    compare = sub.add_parser('compare')
+    compare.add_argument('input')
+    compare.add_argument('final')
     for command in ('cut', 'splice'):
         p = sub.add_parser(command)
         p.add_argument('input')
@@ -256,7 +308,7 @@ def main():
         p.add_argument('--output', required=True)
         p.add_argument('--report', required=True)
     args = parser.parse_args()
-    {'cut': command_cut, 'splice': command_splice}[args.command](args)
+    {'cut': command_cut, 'splice': command_splice, 'compare': command_compare}[args.command](args)
 
 
 if __name__ == '__main__':

@@ -5,6 +5,8 @@ ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_DESIGN := designs/attn_cluster_1200_eco1.json
 ECO_CONFIG := signoff/attn_cluster_1200_eco1.toml
+# the spare map; another map serves a trial in a folder of its own (ECO=...)
+ECO_SPARES ?= eco/rev2_spares.txt
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
@@ -44,12 +46,13 @@ $(ECO)/synth/attn_cluster.v: $(ECO)/synth/stamp
 ECO_LAYOUT := $(ECO)/layout
 eco_env = ECO_LEFS='$(TOP_LEFS)' ECO_NETS=$(ECO_LAYOUT)/eco_nets.txt
 
-$(ECO_LAYOUT)/stamp: $(TOP)/final/attn_cluster.odb eco/rev2_spares.txt flow/eco/edit.tcl flow/eco/def_nets.py \
+$(ECO_LAYOUT)/stamp: $(TOP)/final/attn_cluster.odb $(ECO_SPARES) flow/eco/edit.tcl flow/eco/def_nets.py \
   flow/eco/route.tcl flow/eco/fixed_wiring.tcl $(TILE_LEF) FORCE
 	$(call stamp)
 
 $(ECO_LAYOUT)/4_eco.def: $(ECO_LAYOUT)/stamp
-	$(eco_env) ECO_START=$(TOP)/final/attn_cluster.odb ECO_SPARES=eco/rev2_spares.txt ECO_OUT_DEF=$(ECO_LAYOUT)/1_edit.def \
+	mkdir -p $(ECO)/logs
+	$(eco_env) ECO_START=$(TOP)/final/attn_cluster.odb ECO_SPARES=$(ECO_SPARES) ECO_OUT_DEF=$(ECO_LAYOUT)/1_edit.def \
 	  $(call pnr_stage,flow/eco/edit.tcl,$(ECO_LAYOUT)/1_edit.log)
 	$(PNR_LOG_CHECK) $(ECO_LAYOUT)/1_edit.log
 	python3 -B flow/eco/def_nets.py cut $(ECO_LAYOUT)/1_edit.def $(ECO_LAYOUT)/eco_nets.txt \
@@ -76,13 +79,14 @@ $(ECO)/final/attn_cluster.def: $(ECO)/5_2_route.odb flow/cluster/finish.tcl flow
 $(ECO)/final/attn_cluster.odb $(ECO)/final/attn_cluster.v $(ECO)/final/attn_cluster.sdc \
   $(ECO)/final/attn_cluster.spef: $(ECO)/final/attn_cluster.def
 
-# paths through the new logic at SS and FF
+# paths through the new logic at SS and FF, into the spare map's flops
+ECO_FLOPS = $(shell awk '$$1 ~ /^spare_[0-9]+_flop$$/ && / D=/ { print $$1 }' $(ECO_SPARES))
 .PHONY: eco-paths
 eco-paths: $(ECO)/reports/new_paths_ss.rpt $(ECO)/reports/new_paths_ff.rpt
 
 $(ECO)/reports/new_paths_%.rpt: $(ECO)/final/attn_cluster.def flow/eco/new_paths.tcl
 	mkdir -p $(@D)
-	CLUSTER_OUT=$(ECO) CLUSTER_SDC=$(TOP_SDC) ECO_REPORT=$@ \
+	CLUSTER_OUT=$(ECO) CLUSTER_SDC=$(TOP_SDC) ECO_REPORT=$@ ECO_FLOPS='$(ECO_FLOPS)' \
 	  ECO_CORNER_LIBS='$(if $(filter ss,$*),$(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS),$(LIBS_FF) $(SRAM_LIBS) $(TILE_LIB_FF))' \
 	  $(call pnr_stage,flow/eco/new_paths.tcl,$(ECO)/logs/new_paths_$*.log) > /dev/null
 	$(PNR_LOG_CHECK) $(ECO)/logs/new_paths_$*.log
@@ -95,9 +99,19 @@ $(ECO)/final/attn_cluster.gds: $(ECO)/final/attn_cluster.def $(TILE_GDS) flow/st
 	mv $@.part $@
 	tail -1 $(ECO)/logs/6_gds.log
 
+# picture of the port strip with the changed nets, for the documents; selection needs the viewer's GUI mode
+.PHONY: eco-picture
+eco-picture: doc/images/attn_cluster_1200_eco1.png
+
+doc/images/attn_cluster_1200_eco1.png: $(ECO)/final/attn_cluster.def flow/eco/picture.tcl
+	CLUSTER_LEFS='$(TOP_LEFS)' PICTURE_DEF=$< ECO_NETS=$(ECO_LAYOUT)/eco_nets.txt PICTURE_AREA='0 0 24 190.08' \
+	  PICTURE_WIDTH=240 PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/eco/picture.tcl \
+	  > $(ECO)/logs/picture.log 2>&1 || { tail $(ECO)/logs/picture.log; exit 1; }
+	grep '^picture:' $(ECO)/logs/picture.log
+
 # the spare list with each spare's use
-$(ECO)/final/attn_cluster_spares.txt: $(TOP)/final/attn_cluster_spares.txt eco/rev2_spares.txt flow/eco/spare_list.py
-	python3 -B flow/eco/spare_list.py $< eco/rev2_spares.txt --output $@
+$(ECO)/final/attn_cluster_spares.txt: $(TOP)/final/attn_cluster_spares.txt $(ECO_SPARES) flow/eco/spare_list.py
+	python3 -B flow/eco/spare_list.py $< $(ECO_SPARES) --output $@
 
 # ---------------------------------------------------------------- sign-off and hand-off
 # The revision signs off after the grade's tile, whose run its levels check reads, and beside the
@@ -123,8 +137,10 @@ eco-signoff: eco-signoff-level
 eco-signoff-level: signoff-tile eco-src $(ECO)/synth/attn_cluster.v $(ECO)/final/attn_cluster.gds
 	signoff run -j $(THREADS) $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
 
+# The self-tests that read the revision's files run on them; those of the RTL and the tile are the grade's.
 eco-checks:
-	$(MAKE) --keep-going checks check-scan-top check-selftest $(eco_checks)
+	$(MAKE) --keep-going checks check-scan-top check-cellmix-selftest check-tile-links-selftest \
+	  check-scan-selftest check-grade-figures-selftest $(eco_checks)
 	$(MAKE) --keep-going check-flat check-flat-selftest $(eco_flat)
 
 eco-views: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluster_spares.txt
