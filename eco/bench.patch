@@ -9,7 +9,15 @@
  
    localparam logic [2:0] KIND_KEY = 3'd2;
  
-@@ -329,6 +329,71 @@
+@@ -322,6 +322,7 @@
+   int stall_at_beat = -1;
+   int stall_cycles = 0;
+   int stall_left = 0;
++  int nan_hold_beat = -1;
+   longint group_done_cycle [MAX_GROUPS];
+   realtime group_done_ns [MAX_GROUPS];
+   longint last_progress = 0;
+@@ -329,6 +330,83 @@
  
    bit watchdog_fired = 1'b0;
  
@@ -70,6 +78,18 @@
 +    return -1;
 +  endfunction
 +
++  // The first beat of a NaN row
++  function automatic bit row_nan_start(input int beat);
++    return beat % 8 == 0 && expected_beats[beat][15:0] == 16'h7FC0;
++  endfunction
++
++  function automatic int next_row_nan_start(input int first_beat);
++    for (int beat = first_beat; beat < result_count; beat++)
++      if (row_nan_start(beat))
++        return beat;
++    return -1;
++  endfunction
++
 +  function automatic int nan_beat_count();
 +    int count = 0;
 +    for (int beat = 0; beat < result_count; beat++)
@@ -81,7 +101,7 @@
    // Restart of the case once a core reset has taken hold. A beat still held by
    // the router is taken after release and thrown away by the load port, and the
    // case then starts again from its first group.
-@@ -374,6 +439,9 @@
+@@ -374,6 +452,9 @@
          group_done_cycle[group] = cycle;
          group_done_ns[group] = $realtime;
        end
@@ -91,7 +111,16 @@
      end
      last_result_ns = $realtime;
      result_index++;
-@@ -486,6 +554,9 @@
+@@ -439,7 +520,7 @@
+     if (stall_left > 0) begin
+       stall_left--;
+       m_result_tready <= 1'b0;
+-    end else if (result_hold) begin
++    end else if (result_hold || result_index == nan_hold_beat) begin
+       m_result_tready <= 1'b0;
+     end else if (ready_percent >= 100) begin
+       m_result_tready <= 1'b1;
+@@ -486,6 +567,9 @@
  
    // APB master
    bit apb_wait_allowed = 1'b0;
@@ -101,7 +130,7 @@
  
    // The APB master drives 1 ns after a pclk edge and samples 1 ns before the
    // next one. Tasks run from an initial block, where the simulator may apply
-@@ -499,6 +570,7 @@
+@@ -499,6 +583,7 @@
  
      // Setup phase
      @(posedge pclk);
@@ -109,7 +138,7 @@
      #(APB_DRIVE_NS);
      apb_psel = 1'b1;
      apb_penable = 1'b0;
-@@ -509,6 +581,7 @@
+@@ -509,6 +594,7 @@
  
      // Access phase, extended until apb_pready
      @(posedge pclk);
@@ -117,7 +146,7 @@
      #(APB_DRIVE_NS);
      apb_penable = 1'b1;
      forever begin
-@@ -522,6 +595,7 @@
+@@ -522,6 +608,7 @@
          break;
        end
        @(posedge pclk);
@@ -125,7 +154,7 @@
        #(APB_DRIVE_NS);
      end
      if (wait_states > 0 && !apb_wait_allowed)
-@@ -530,6 +604,9 @@
+@@ -530,6 +617,9 @@
      apb_wait_allowed = 1'b0;
      read_data = apb_prdata;
      slave_error = apb_pslverr;
@@ -135,7 +164,7 @@
  
      @(posedge pclk);
      #(APB_DRIVE_NS);
-@@ -586,11 +663,86 @@
+@@ -586,11 +676,86 @@
        fail($sformatf("APB write of unmapped 0x%03h gave apb_pslverr %b, expected 1", address, slave_error));
    endtask
  
@@ -222,7 +251,7 @@
    endtask
  
    task automatic core_reset_release();
-@@ -607,6 +759,8 @@
+@@ -607,6 +772,8 @@
      @(posedge pclk);
      #(3.1);
      presetn = 1'b0;
@@ -231,7 +260,7 @@
    endtask
  
    task automatic apb_reset_release();
-@@ -614,12 +768,18 @@
+@@ -614,12 +781,18 @@
      #(4.3);
      presetn = 1'b1;
      apb_wait_allowed = 1'b1;
@@ -250,7 +279,7 @@
    // Both resets are held from time 0
    task automatic power_up();
      #(63.3);
-@@ -644,7 +804,7 @@
+@@ -644,7 +817,7 @@
    task automatic check_settled(input int groups_done);
      apb_poll(GROUPS_ADDR, 32'h0000_FFFF, 32'(groups_done % 65536), "GROUPS after the last result beat");
      apb_poll(STATUS_ADDR, 32'h3, 32'h0, "STATUS once every result is read");
@@ -259,21 +288,70 @@
      apb_expect(CTRL_ADDR, 32'h1, 32'h1, "CTRL.ENABLE at the end of the run");
    endtask
  
-@@ -656,6 +816,162 @@
+@@ -656,6 +829,214 @@
        fail($sformatf("ID reads 0x%08h, expected 0x%08h", id, ID_VALUE));
    endtask
  
++  // Lone NaN beats
++  // The first beat of a NaN row is held at the port with NAN clear, then taken alone at one of
++  // LONE_PHASES clk_core edges after a pclk edge whose count is a multiple of 12, one edge later
++  // for each row. The phase of the status round (three or four pclk cycles) stays put against
++  // those pclk edges, so the rows sweep the whole round, including the few clk_core cycles
++  // between a capture of the held word and the next load.
++  localparam int LONE_PHASES = 48;
++  int lone_beats = 0;
++
++  function automatic longint pclk_count();
++    return longint'(($realtime - PCLK_PHASE_NS) / (2.0 * PCLK_HALF_NS));
++  endfunction
++
++  task automatic nan_lone_beat(input int beat, input bit clear_first);
++    string where = $sformatf("lone NaN beat %0d (group %0d, row %0d)", beat, beat / GROUP_BEATS,
++                             beat % GROUP_BEATS / 8);
++
++    wait (result_index == beat);
++    if (clear_first) begin
++      wait_until(result_beat_ns[beat - 1] + NAN_LATENCY_NS);
++      apb_write(ERROR_ADDR, 32'h2, 4'h1);
++      error_expect(1'b0, 0, $sformatf("ERROR.NAN cleared before %s", where));
++    end
++
++    // Take the beat at its phase, and hold the next one
++    wait (m_result_tvalid === 1'b1);
++    do
++      @(posedge pclk);
++    while (pclk_count() % 12 != 0);
++    repeat (lone_beats % LONE_PHASES) @(posedge clk_core);
++    #(period_ns / 4.0);
++    nan_hold_beat = beat + 1;
++    wait (result_index > beat);
++    lone_beats++;
++
++    wait_until(result_beat_ns[beat] + NAN_LATENCY_NS);
++    error_expect(1'b0, 1, $sformatf("ERROR.NAN 8 pclk cycles after %s", where));
++    nan_hold_beat = next_row_nan_start(beat + 1);
++  endtask
++
 +  // ERROR.NAN after each group, read and cleared as a host would. A group with a NaN row is
-+  // also read eight pclk cycles after its first NaN beat.
++  // also read eight pclk cycles after its first NaN beat, and in specials after every lone NaN
++  // beat.
 +  task automatic nan_after_each_group();
++    bit lone = test_name == "specials";
 +    int first_nan;
 +    int last_beat;
 +    int nan_groups = 0;
 +
++    if (lone)
++      nan_hold_beat = next_row_nan_start(0);
 +    for (int group = 0; group < group_count; group++) begin
 +      first_nan = first_nan_beat(GROUP_BEATS * group);
 +      last_beat = GROUP_BEATS * (group + 1) - 1;
-+      if (first_nan >= 0) begin
++      if (first_nan >= 0 && lone) begin
++        nan_groups++;
++        for (int beat = first_nan; beat <= last_beat; beat++)
++          if (row_nan_start(beat))
++            nan_lone_beat(beat, beat != first_nan);
++      end else if (first_nan >= 0) begin
 +        nan_groups++;
 +        wait (result_index > first_nan);
 +        wait_until(result_beat_ns[first_nan] + NAN_LATENCY_NS);
@@ -286,6 +364,9 @@
 +      error_expect(1'b0, 0, $sformatf("ERROR.NAN cleared after group %0d", group));
 +    end
 +    $display("ERROR.NAN read after each of %0d groups, %0d of them with NaN rows", group_count, nan_groups);
++    if (lone)
++      $display("ERROR.NAN read after %0d lone NaN beats, at %0d phases", lone_beats,
++               lone_beats < LONE_PHASES ? lone_beats : LONE_PHASES);
 +  endtask
 +
 +  // ERROR.NAN race
@@ -422,7 +503,7 @@
    // Run 1: sustained workload, throughput and power windows
    task automatic run_workload();
      int lanes;
-@@ -698,8 +1014,14 @@
+@@ -698,8 +1079,14 @@
      power_up();
      apb_write(CTRL_ADDR, 32'h1);
      start_case();
@@ -437,7 +518,7 @@
    endtask
  
    // Run 5: core reset while the router holds a key beat in the middle of a block
-@@ -722,7 +1044,7 @@
+@@ -722,7 +1109,7 @@
      core_cycles(100);
      apb_poll(STATUS_ADDR, 32'h1, 32'h1, "STATUS.CORE_RESET during core reset");
      apb_expect(CTRL_ADDR, 32'h1, 32'h1, "CTRL.ENABLE during core reset");
@@ -446,7 +527,7 @@
      core_cycles(150);
      if (!s_load_tvalid)
        fail("the router holds no beat across the core reset, so the stale beat is not tested");
-@@ -796,7 +1118,7 @@
+@@ -796,7 +1183,7 @@
      repeat (6) @(posedge pclk);
      apb_reset_release();
      apb_expect(CTRL_ADDR, 32'hFFFF_FFFF, 32'h0, "CTRL after APB reset");
@@ -455,7 +536,7 @@
      wait_results(2 * GROUP_BEATS);
      apb_poll(GROUPS_ADDR, 32'h0000_FFFF, 32'h2, "GROUPS is kept through an APB reset");
      core_cycles(1500);
-@@ -825,7 +1147,7 @@
+@@ -825,7 +1212,7 @@
      apb_expect(CTRL_ADDR, 32'hFFFF_FFFF, 32'h0, "CTRL reset value");
      apb_poll(STATUS_ADDR, 32'h3, 32'h0, "STATUS after reset");
      apb_expect(GROUPS_ADDR, 32'h0000_FFFF, 32'h0, "GROUPS reset value");
@@ -464,7 +545,7 @@
      check_id(lanes);
  
      // Byte strobes
-@@ -857,7 +1179,7 @@
+@@ -857,7 +1244,7 @@
      apb_expect_unmapped(12'hFFC);
      apb_expect_unmapped(12'h001);
      apb_expect(CTRL_ADDR, 32'h1, 32'h0, "CTRL after writes to unmapped offsets");
@@ -473,7 +554,7 @@
  
      // A key beat where query beat 1 belongs
      misordered = load_count;
-@@ -869,19 +1191,23 @@
+@@ -869,19 +1256,23 @@
      wait (load_next == misordered + 2);
      apb_poll(ERROR_ADDR, 32'h1, 32'h1, "ERROR.LOAD after a misordered load beat");
      apb_write(ERROR_ADDR, 32'h0);
