@@ -39,6 +39,26 @@ attn_cluster_1200,setup_slack_ns,0
 attn_cluster_1200,synth_cells,5951
 attn_cluster_1200,timed_endpoints,16796
 attn_cluster_1200,wire_length_um,245166
+attn_cluster_1200_eco1,bench_block_cycles,308
+attn_cluster_1200_eco1,bench_idle_end_ns,5885.12
+attn_cluster_1200_eco1,bench_idle_start_ns,4217.12
+attn_cluster_1200_eco1,bench_lanes,16
+attn_cluster_1200_eco1,bench_load_end_ns,4050.32
+attn_cluster_1200_eco1,bench_load_start_ns,2509.09
+attn_cluster_1200_eco1,block_cycles_over_lanes,52
+attn_cluster_1200_eco1,cell_area_um2,1952.67
+attn_cluster_1200_eco1,core_area_um2,88037.1
+attn_cluster_1200_eco1,die_area_um2,88037.1
+attn_cluster_1200_eco1,excepted_endpoints,192
+attn_cluster_1200_eco1,exceptions,18
+attn_cluster_1200_eco1,hold_slack_ns,0.009815
+attn_cluster_1200_eco1,max_delays_ns,0.833
+attn_cluster_1200_eco1,period_ns,0.833
+attn_cluster_1200_eco1,power_mw,112.473
+attn_cluster_1200_eco1,setup_slack_ns,0
+attn_cluster_1200_eco1,synth_cells,5966
+attn_cluster_1200_eco1,timed_endpoints,16802
+attn_cluster_1200_eco1,wire_length_um,246273
 attn_tile,bench_block_cycles,308
 attn_tile,bench_idle_end_ns,7026.5
 attn_tile,bench_idle_start_ns,5026.5
