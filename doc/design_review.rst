@@ -210,3 +210,63 @@ gives the runs of release 1.1 (run records "Sign-off of the 1.2 GHz grade" and "
      - the scan check of the grade's final netlists, the spare-cell lists in the grade's hand-off
      - passes: 58,483 flops on 35 chains with the spare flops, 11,727 bits shifted with no error; 640
        spare cells in the tile and 240 in the top listed
+
+Review of revision 2 of the 1.2 GHz grade
+-----------------------------------------
+
+The plan for revision 2 (``ERROR.NAN`` by a metal-only change), with the released RTL, bench,
+spare-cell script, configurations and records, was read in one pass by a reviewer who had no part in
+writing it. That review numbers its four findings 17 to 20, and the table keeps its numbers. The last
+column gives the runs of the revision (run record "Revision 2 of the 1.2 GHz grade", the whole
+sign-off of ``attn_cluster_1200_eco1`` with ``--record``, and release 1.2's whole sign-off of it on the
+final bench, run record "Release 1.2").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - 17
+     - A drain-side event flags the wrong group, since the next group drains before the host has read
+       the last one, and its latency cannot be checked.
+     - high
+     - The event is an accepted result beat whose first value is 0x7FC0 in all 16 bits, taken at the
+       port, and the register shows it within eight ``pclk`` cycles of that beat.
+     - the patched bench: ERROR.NAN read within the latency after the first NaN beat and after each
+       group of the specials and corners cases, set, clear, and clear then set again
+     - passes: all twelve runs in Verilator, the four-state simulator and sign-off's ``bench`` and
+       ``gatesim``; 7 of 11 specials groups set it, none of 19 corners groups (group 18's
+       infinities included)
+   * - 18
+     - The changed nets are long (the SRAMs block M1 to M4) and an x1 spare misses the slew limit past
+       about 23 fF; the crossing's bound is 833 ps, not 10 ns.
+     - medium
+     - BUFx2 relays on the long nets that leave the crossing, the compare from the port's output
+       register with ``m_result_tready`` at the last gate, in the group nearest its port buffer.
+     - sign-off ``slack`` and ``electrical`` of the revision at SS and FF, the route's layers in the run
+       record
+     - passes: every changed wire on M2 to M4; the longest x1-driven net 83 um, 14.3 fF and 247 ps
+       at SS; ready to the pending bit +78.2 ps; held bit to ERROR.NAN +351.5 ps of 833 ps
+   * - 19
+     - Reading ``apb_pwdata[1]`` breaks the shared list of unread inputs and the port-buffer rule, and
+       no spare is a hold delay cell while the moved flop's clock is a new branch.
+     - medium
+     - The revision has its own list of unread inputs; group 19's BUFx2 buffers the port; hold at FF
+       was timed on trial layouts for the three groups near the APB logic before keeping group 19.
+     - sign-off ``structure``, ``electrical`` and hold at FF of the revision
+     - passes: hold at FF +25.8 ps into the moved flop (+30.2 and +37.3 ps in the trials of groups 6
+       and 2), +63.5 ps from ``apb_pwdata[1]``; ``apb_pwrite``, first tapped at its port, got a
+       second port buffer
+   * - 20
+     - One sign-off run does not check the changed wires for DRC: it draws a fifth of the windows.
+     - medium
+     - Further draws with ``--seed`` until every window that a changed wire crosses has been drawn, or
+       ten draws.
+     - ``flow/eco/drc_windows.py`` on each draw's windows, in the run record
+     - passes: the 20 windows that the changed wiring crosses were all drawn by the default draw and
+       draws 1 to 5, each with 0 violations; the north-west window first by draw 5
