@@ -54,6 +54,26 @@ NOR2, an inverter, a buffer, an AOI22 and an XOR2, 64 groups in each tile and 24
 cell and place (lower-left corner, um). The gates have their inputs tied low, the flops have D tied low
 and sit on the scan chains and the clock tree.
 
+Revision 2 of the 1.2 GHz grade
+-------------------------------
+
+Revision 2 adds ``ERROR.NAN`` (bit 1 of ERROR), which tells the host that a result row of NaN was sent,
+so that it need not scan 4,096 results after each group. It is the 1.2 GHz grade's layout changed in
+metal alone: every cell, its place, the fill and the taps are those of revision 1, and only M1 to M4
+and the vias up to V3 differ. Outline, pins, pin order, supply pins and feed points are unchanged, and
+its LEF abstract equals revision 1's pin for pin, so the chip takes either revision in the same place.
+Its own hand-off (``build/handoff_1200_eco1``) carries its GDS, netlist, SPEF, Liberty and SDC, the
+tile's views (the tile is unchanged) and the spare list with the spares in use marked.
+
+Software tells the revisions apart by ID bits 7:0: 0x01 is revision 1 (and the 1.0 GHz grade), 0x02
+is revision 2. On revision 1, ERROR bit 1 reads 0 and a write to it changes nothing, so a driver
+written for revision 2 runs on revision 1 but never sees ``NAN`` set. A host that wants the flag for
+each group reads ERROR after the group's last result beat has been accepted and at least eight
+``pclk`` cycles have passed, then writes 0x2 to clear it.
+
+For the chip, ``apb_pwdata[1]`` is read now. It drives one BUFx2 in the cluster, as the other APB inputs
+do, and its port budget is the APB port's. Nothing else at the ports changes.
+
 Outline and pins
 ----------------
 
@@ -129,7 +149,7 @@ left to the chip grid               0.69%         4.8
 =================================== ============= =========== ==================================
 
 The top's figure is the worse of the two rails. Taking the top's 1.24% alone would leave 0.76%
-(5.3 mV), but the tile's drop sits behind the top's, so we recommend the chip grid keep within
+(5.3 mV), but the tile's drop sits behind the top's, so the chip grid should keep within
 0.69% at every feed point of every cluster.
 
 The drop rests on the workload's power at TT, 91.9 mW for the cluster (run record "Release 1.0"),

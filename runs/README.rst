@@ -243,3 +243,39 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 on 188 of 940 windows
      - 12,679 cells, 88,037 um2 die, 112.5 mW
+   * - ``grade_1200_rev2.rst``, layout
+     - top, 1.2 GHz, revision 2
+     - metal-only change on M2 to M4, scratch route
+     - +78.2 into the pending bit from ``m_result_tready``
+     - 0
+     - +20.5 (FF, new logic)
+     - n/a
+     - 0 (router)
+     - 45 spares used, 88 nets rerouted, 0 cells added, moved or resized
+   * - ``grade_1200_rev2.rst``, sign-off
+     - top, 1.2 GHz, revision 2
+     - SIGNOFF PASS, with ``--record``, ``frozen`` passing
+     - +39.8 func, 0 in shift
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0 on 188 of 940 windows; with draws 1 to 5, every window the change crosses
+     - 12,679 cells, 1,953 um2, 112.5 mW with the tiles
+   * - ``release_1_2.rst``, both grades
+     - tiles and tops, 1.0 and 1.2 GHz
+     - SIGNOFF PASS under the release bars, clean clone, with revision 2
+     - as release 1.1
+     - 0
+     - as release 1.1
+     - 0
+     - as release 1.1
+     - netlists, SPEF, GDS and views byte for byte release 1.1's
+   * - ``release_1_2.rst``, revision 2
+     - top, 1.2 GHz, revision 2
+     - SIGNOFF PASS under the release bars, clean clone, ``frozen`` passing
+     - 0 (shift, latch borrowing), +39.8 func
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0 on 188 of 940 windows
+     - 12,679 cells, 1,953 um2, 112.5 mW with the tiles
