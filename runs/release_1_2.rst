@@ -131,4 +131,5 @@ What was not run or not met
   in the GDS.
 - In revision 2 the released read-mux gates that fed the read-data flops of bits 0 and 1 stay in place
   without loads.
-- CI does not run the release.
+- CI does not run the release. ``.ci/run`` on a clean clone of the same commit, with an empty home
+  folder, passed in 492 s on the otherwise idle machine, after the release.
