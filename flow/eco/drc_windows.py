@@ -5,6 +5,9 @@ The sign-off divides the die into windows of at most 10 um, as many in each dire
 takes (47 by 20 on the cluster, 9.854 by 9.504 um). A draw's folder holds one GDS a window, with the
 shapes that reach into the window and a margin round it, so the window is the one under the median
 of its small shapes.
+
+Exit 1 while a window that the changed wiring crosses is not drawn by any of the draws given, or when no
+changed wiring is found.
 """
 import argparse
 import collections
@@ -97,6 +100,8 @@ def main():
                         help='a DRC draw: its seed and the folder of its windows')
     args = parser.parse_args()
     crossed = changed_windows(args.start_def, args.final_def)
+    if not crossed:
+        raise SystemExit('no changed wiring between the two layouts')
     checked = {}
     for draw in args.draw:
         seed, folder = draw.split('=', 1)
@@ -111,6 +116,7 @@ def main():
         print(f'x {col * PITCH[0]:5.1f}-{(col + 1) * PITCH[0]:5.1f} y {row * PITCH[1]:5.1f}-{(row + 1) * PITCH[1]:5.1f}  '
               f'{len(crossed[(col, row)]):4d}  {", ".join(seeds) if seeds else "not drawn"}')
     print(f'{len(crossed) - open_windows} of {len(crossed)} drawn, {open_windows} not drawn')
+    return 1 if open_windows else 0
 
 
 if __name__ == '__main__':

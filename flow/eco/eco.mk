@@ -142,12 +142,64 @@ eco-checks:
 	$(MAKE) --keep-going checks check-scan-top check-cellmix-selftest check-tile-links-selftest \
 	  check-scan-selftest check-grade-figures-selftest $(eco_checks)
 	$(MAKE) --keep-going check-flat check-flat-selftest $(eco_flat)
+	$(MAKE) --keep-going eco-compare eco-compare-selftest eco-drc-windows-selftest
 
 eco-views: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluster_spares.txt
 	$(MAKE) views-top $(eco_files)
 
 eco-handoff: eco-views
 	$(MAKE) handoff $(eco_files)
+
+# ---------------------------------------------------------------- the changed wiring and its DRC
+# The nets whose wiring differs from the released grade's, with layers and lengths; it fails when an
+# element on V4 or above changed.
+ECO_SELFTEST := $(ECO)/selftest
+.PHONY: eco-compare eco-compare-selftest eco-drc eco-drc-windows eco-drc-windows-selftest
+
+eco-compare: $(ECO)/final/attn_cluster.def
+	mkdir -p $(ECO)/reports
+	python3 -B flow/eco/def_nets.py compare $(TOP)/final/attn_cluster.def $< > $(ECO)/reports/changed_nets.txt
+	head -1 $(ECO)/reports/changed_nets.txt
+
+# The released DEF against itself has no changed net, and a copy of the revision's DEF with its first
+# M5 segment of regular wiring moved one track (0.048 um) east must fail.
+eco-compare-selftest: $(ECO)/final/attn_cluster.def
+	mkdir -p $(ECO_SELFTEST)
+	python3 -B flow/eco/def_nets.py compare $(TOP)/final/attn_cluster.def $(TOP)/final/attn_cluster.def \
+	  > $(ECO_SELFTEST)/compare_same.txt
+	grep -q '^0 nets with changed wiring' $(ECO_SELFTEST)/compare_same.txt
+	awk '/^NETS / { nets = 1 } nets && !done && $$1 == "NEW" && $$2 == "M5" && $$3 == "(" { $$4 += 48; \
+	  $$0 = "      " $$0; done = 1 } { print }' $< > $(ECO_SELFTEST)/m5_moved.def
+	! cmp -s $< $(ECO_SELFTEST)/m5_moved.def
+	$(expect_failure) $(ECO_SELFTEST)/compare_m5_moved.log 'elements on V4 or above changed' \
+	  python3 -B flow/eco/def_nets.py compare $(TOP)/final/attn_cluster.def $(ECO_SELFTEST)/m5_moved.def
+
+# DRC draws beyond the sign-off's own, each by seed into a folder of its own, and which of the windows
+# that the changed wiring crosses each drew. The whole sign-off's draw counts as the default.
+ECO_DRC_SEEDS ?= 1 2 3 4 5
+ECO_DRC_THREADS ?= 3
+ECO_DRC_OUT := build/signoff_drc
+eco_draws = --draw default=$(ECO_SIGNOFF)/drc $(foreach seed,$(ECO_DRC_SEEDS),--draw $(seed)=$(ECO_DRC_OUT)/eco1_seed$(seed)/drc)
+
+eco-drc: $(foreach seed,$(ECO_DRC_SEEDS),$(ECO_DRC_OUT)/eco1_seed$(seed)/report.json)
+
+$(ECO_DRC_OUT)/eco1_seed%/report.json: eco-src $(ECO)/synth/attn_cluster.v $(ECO)/final/attn_cluster.gds
+	signoff run -j $(ECO_DRC_THREADS) $(ECO_CONFIG) --only drc --seed $* --out $(@D)
+
+eco-drc-windows: $(ECO)/final/attn_cluster.def
+	mkdir -p $(ECO)/reports
+	$(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< $(eco_draws) > $(ECO)/reports/drc_windows.txt \
+	  || { cat $(ECO)/reports/drc_windows.txt; exit 1; }
+	tail -1 $(ECO)/reports/drc_windows.txt
+
+# A draw of a single window from the whole sign-off's DRC leaves windows that the changed wiring
+# crosses undrawn, and must fail.
+eco-drc-windows-selftest: $(ECO)/final/attn_cluster.def
+	rm -rf $(ECO_SELFTEST)/one_window && mkdir -p $(ECO_SELFTEST)/one_window
+	cp $(ECO_SIGNOFF)/drc/window0.gds $(ECO_SELFTEST)/one_window/
+	$(expect_failure) $(ECO_SELFTEST)/drc_windows_one.log '^[0-9]+ of [0-9]+ drawn, [1-9][0-9]* not drawn' \
+	  $(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< \
+	  --draw one=$(ECO_SELFTEST)/one_window
 
 eco-release: eco-checks eco-handoff
 	$(MAKE) release-record $(eco_files) RELEASE_LEVELS='attn_tile_1200 attn_cluster_1200_eco1'
