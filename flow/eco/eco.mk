@@ -201,7 +201,10 @@ eco-drc-windows-selftest: $(ECO)/final/attn_cluster.def
 	  $(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< \
 	  --draw one=$(ECO_SELFTEST)/one_window
 
+# The release draws DRC again with every seed, beside each other, and lists the windows each drew.
 eco-release: eco-checks eco-handoff
+	$(MAKE) -j$(words $(ECO_DRC_SEEDS)) eco-drc
+	$(MAKE) eco-drc-windows
 	$(MAKE) release-record $(eco_files) RELEASE_LEVELS='attn_tile_1200 attn_cluster_1200_eco1'
 
 endif
