@@ -41,8 +41,8 @@ expect_failure = $(python_check) checks/expect_failure.py
 
 .PHONY: checks check-fourstate check-fourstate-netlist check-cellmix-tile check-cellmix-top check-tile-links \
   check-scan-tile check-scan-top check-selftest check-fourstate-selftest check-cellmix-selftest \
-  check-tile-links-selftest check-scan-selftest check-power-sources check-power-sources-selftest \
-  update-power-sources ci-power-sources
+  check-tile-links-selftest check-scan-selftest check-scan-clock-selftest check-power-sources \
+  check-power-sources-selftest update-power-sources ci-power-sources
 
 checks: check-fourstate check-fourstate-netlist check-cellmix-tile check-cellmix-top check-tile-links \
   check-scan-tile check-scan-top check-power-sources $(if $(GRADE_NAME),check-grade-figures check-utilization-tile)
@@ -73,12 +73,23 @@ check-scan-tile:
 	$(python_check) checks/scan_shift.py $(CHECK_TILE_NETLIST) --clock clk_core \
 	  $(addprefix --liberty ,$(CHECK_LIBERTY)) --sim '$(check_sim)' --work $(CHECKS)/scan_tile
 
-# The tile netlist joins the top's, so the tile chains are shifted through the top's ports too.
+# The tile netlist joins the top's, so the tile chains are shifted through the top's ports too. Chain 34
+# then shifts on pclk alone and the others on clk_core alone.
 check-scan-top:
 	$(python_check) checks/scan_shift.py $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) --top attn_cluster \
-	  --clock clk_core --clock pclk --hold "test_mode=1'b1" \
+	  --clock clk_core --clock pclk --chain-clock pclk=34 --hold "test_mode=1'b1" \
 	  $(addprefix --liberty ,$(CHECK_LIBERTY)) $(addprefix --lef ,$(CHECK_SRAM_LEFS)) \
 	  $(addprefix --model ,$(CHECK_SRAM_MODELS)) --sim '$(check_sim)' --work $(CHECKS)/scan_top
+
+# A copy of the top whose first flop on a pclk leaf is clocked by clk_core must fail on pclk alone.
+check-scan-clock-selftest:
+	mkdir -p $(CHECK_SELFTEST)
+	$(python_check) checks/faults.py pclk-flop-on-core $(CHECK_TOP_NETLIST) $(CHECK_SELFTEST)/top_pclk_flop_on_core.v
+	$(expect_failure) $(CHECK_SELFTEST)/scan_pclk_flop_on_core.log 'pclk alone shifts 1 chains: [0-9]+ bits checked, [1-9]' \
+	  $(python_check) checks/scan_shift.py $(CHECK_SELFTEST)/top_pclk_flop_on_core.v $(CHECK_TILE_NETLIST) --top attn_cluster \
+	  --clock clk_core --clock pclk --chain-clock pclk=34 --hold "test_mode=1'b1" \
+	  $(addprefix --liberty ,$(CHECK_LIBERTY)) $(addprefix --lef ,$(CHECK_SRAM_LEFS)) \
+	  $(addprefix --model ,$(CHECK_SRAM_MODELS)) --sim '$(check_sim)' --work $(CHECK_SELFTEST)/scan_pclk_flop_on_core
 
 # feed points of the chip grid, as sign-off reads them, against the list that the power grid wrote
 check-power-sources:

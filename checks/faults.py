@@ -55,6 +55,25 @@ def tie_enable(text):
     return text, f"SE of the 900th chained scan flop tied low instead of {net}"
 
 
+def pclk_flop_on_core(text):
+    """The first scan flop on a pclk leaf takes the clock net of the first scan flop off pclk."""
+    target = source = None
+    for match in re.finditer(SCAN_FLOP, text):
+        body = text[match.start():text.index(";", match.start())]
+        clock = re.search(r"\.CLK\s*\(([^()]*)\)", body)
+        if not clock:
+            continue
+        net = clock.group(1).strip()
+        if target is None and re.fullmatch(r"clknet_\w*_pclk", net):
+            target = match
+        elif source is None and "pclk" not in net:
+            source = net
+    if target is None or source is None:
+        sys.exit("faults: no scan flop on a pclk leaf, or none off pclk")
+    text, net = replace_pin(text, target, "CLK", source)
+    return text, f"CLK of the first scan flop on {net} moved to {source}"
+
+
 def tile_instance(text, name):
     match = re.search(r"\battn_tile\s+\\?%s\s*\(" % re.escape(name), text)
     if not match:
@@ -108,7 +127,7 @@ def report_fault(fault, source, figure, value):
 
 
 NETLIST_FAULTS = {"cut-link": cut_link, "swap-flops": swap_flops, "tie-enable": tie_enable,
-                  "buffer-link": buffer_link, "load-link": load_link}
+                  "buffer-link": buffer_link, "load-link": load_link, "pclk-flop-on-core": pclk_flop_on_core}
 
 
 def main():

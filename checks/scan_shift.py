@@ -219,6 +219,9 @@ def main():
     parser.add_argument("--clock", action="append", required=True, help="clock port, pulsed on every shift")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held during the shift")
     parser.add_argument("--chains", help="scan_in bits to check, such as 32,33,34 (default: all)")
+    parser.add_argument("--chain-clock", action="append", default=[], metavar="CLOCK=BITS",
+                        help="chains, such as pclk=34, that shift on CLOCK alone; the rest shift on the first "
+                             "--clock alone; each clock then shifts its chains once more with the others held low")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--lef", action="append", default=[], help="macro LEF, besides the kit's cells")
     parser.add_argument("--model", action="append", default=[], help="macro model for the simulation")
@@ -231,6 +234,14 @@ def main():
     for item in args.hold:
         port, _, value = item.partition("=")
         holds[port] = value
+    chain_clocks = {}
+    for item in args.chain_clock:
+        clock, _, bits = item.partition("=")
+        if clock not in args.clock or not bits:
+            print(f"scan_shift: --chain-clock {item} names no --clock or no chain")
+            return 1
+        for number in bits.split(","):
+            chain_clocks[int(number)] = clock
 
     try:
         masters = lef.read(lef.kit_cells() + args.lef)
@@ -302,7 +313,47 @@ def main():
         print(f"scan_shift: simulation exit {status}, verdict {verdict or 'missing'}, "
               f"see {args.work}/simulation.log")
         return 1
+    if chain_clocks:
+        return shift_by_clock(args, top, chains, holds, chain_clocks, models_path)
     return 0
+
+
+def shift_by_clock(args, top, chains, holds, chain_clocks, models_path):
+    """Each clock shifts its own chains with every other clock held low, so that a flop of a chain
+    that runs on another clock loses its bit."""
+    numbers = {index_of(chain["in"]) for chain in chains}
+    unknown = sorted(set(chain_clocks) - numbers)
+    if unknown:
+        print(f"scan_shift: --chain-clock names chains {unknown} that are not checked here")
+        return 1
+    failed = 0
+    for clock in args.clock:
+        own = [chain for chain in chains if chain_clocks.get(index_of(chain["in"]), args.clock[0]) == clock]
+        if not own:
+            continue
+        work = os.path.join(args.work, f"{clock}_alone")
+        os.makedirs(work, exist_ok=True)
+        bench_path = os.path.join(work, "scan_shift_bench.v")
+        with open(bench_path, "w") as handle:
+            handle.write(bench(top, own, [clock], holds, max(chain["length"] for chain in own) + 256))
+        try:
+            status, lines = simulate.run(args.sim, [bench_path, models_path] + args.netlist + args.model,
+                                         os.path.join(work, "simulation.log"), args.timeout)
+        except (OSError, simulate.SimulationError) as error:
+            print(f"scan_shift: {error}")
+            return 1
+        figures = dict(line.split()[1:3] for line in lines if line.startswith("FIGURE"))
+        verdict = [line for line in lines if line.startswith("SCAN SHIFT")]
+        for line in lines:
+            if line.startswith("scan_shift:"):
+                print(line)
+        print(f"scan_shift: {clock} alone shifts {len(own)} chains: {figures.get('scan_shift_bits_checked', '?')} "
+              f"bits checked, {figures.get('scan_shift_errors', '?')} errors")
+        if status != 0 or verdict != ["SCAN SHIFT PASS"]:
+            print(f"scan_shift: {clock} alone: simulation exit {status}, verdict {verdict or 'missing'}, "
+                  f"see {work}/simulation.log")
+            failed = 1
+    return failed
 
 
 if __name__ == "__main__":
