@@ -327,15 +327,16 @@ include checks/flat/flat.mk
 
 # ---------------------------------------------------------------- sign-off and hand-off
 # Every level from the RTL to GDS, the sign-off command at each level, then the project's own checks on
-# the final files. The tile runs first, since the top's levels check reads the tile's run. A level that
-# fails does not stop the others, and make still ends in failure.
+# the final files, revision 2's too in the 1.2 GHz grade. The tile runs first, since the top's levels
+# check reads the tile's run. A level that fails does not stop the others, and make still ends in
+# failure.
 SIGNOFF_OUT := build/signoff
 # --release for the release bars, under which nothing may stand open
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-levels signoff-tile signoff-top signoff-checks handoff
 signoff:
-	$(MAKE) --keep-going signoff-levels signoff-checks
+	$(MAKE) --keep-going signoff-levels signoff-checks $(if $(GRADE_NAME),eco-checks)
 
 signoff-levels: signoff-top
 

@@ -46,7 +46,7 @@ spare_12_flop   D=eco_pending_d                             # pending bit, QN on
 spare_16_inv    A=eco_load Y=eco_load_n
 spare_16_aoi    A1=eco_load A2=eco_pending_next_n B1=eco_load_n B2=spare_16_flop_scan Y=eco_held_d
 spare_16_flop   D=eco_held_d                                # held bit, QN on its scan net
-spare_16_buf    A=spare_16_flop_scan Y=eco_held_n           # relay of about 55 um to the APB side
+spare_16_buf    A=spare_16_flop_scan Y=eco_held_n           # relay of about 30 um to the capture
 
 # group 6 (x 1.5, y 135.0): the status load into the core strip, and the capture
 spare_6_buf     A=_06669_ Y=eco_load                        # load of the held word; relay of about 30 um

@@ -37,11 +37,11 @@ $(TOP_VIEWS)/attn_cluster_%.lib: $(TOP_VIEWS)/views.stamp
 	  $(call pnr_stage,flow/cluster/views.tcl,$(TOP_VIEWS)/logs/views_$*.log)
 	$(PNR_LOG_CHECK) $(TOP_VIEWS)/logs/views_$*.log
 
-# SDC of one mode as the timer writes it, with every call of the helper resolved, since the chip's timer
+# SDC of one mode as the timer writes it, with every call of the sign-off procedures resolved, since the chip's timer
 # has no copy of it. The router's timer picked reference registers behind clock gates whose test enable
 # is held high in shift, which OpenSTA leaves unclocked, so 579 endpoints lost their constraints there.
 # OpenROAD writes it instead, from the routed DEF (tools/logs/views_cluster_sdc.txt).
-# The written SDC must name none of the helper's procedures, a plain timer must read it without a
+# The written SDC must name none of those procedures, a plain timer must read it without a
 # message, and check_setup and the worst slacks must come out as with the source SDC.
 sdc_reads = CLUSTER_LIBS_SLOW='$(call top_view_libs,ss)' CLUSTER_LIBS_FAST='$(call top_view_libs,ff)' \
   IN_NETLIST=$(TOP_FINAL)/attn_cluster.v \
@@ -56,7 +56,7 @@ $(TOP_VIEWS)/attn_cluster_%.sdc: $(TOP_VIEWS)/views.stamp constraints/attn_clust
 	  $(OPENROAD) flow/cluster/write_sdc.tcl > $(TOP_VIEWS)/logs/write_sdc_$*.log 2>&1 \
 	  || { tail -5 $(TOP_VIEWS)/logs/write_sdc_$*.log; exit 1; }
 	if grep -nE 'at_mean_arrival|mean_clock_arrival|clock_arrival|sdc\.tcl|^ *source ' $@.part; then \
-	  echo "$@: the written SDC still calls the helper"; exit 1; fi
+	  echo "$@: the written SDC still calls a sign-off procedure"; exit 1; fi
 	IN_SDC=$@.part $(sdc_reads) > $(TOP_VIEWS)/logs/sdc_reads_$*.log 2>&1
 	grep -q '^sdc: read$$' $(TOP_VIEWS)/logs/sdc_reads_$*.log
 	if sed -n '/^sdc: reading/,/^sdc: read$$/p' $(TOP_VIEWS)/logs/sdc_reads_$*.log | grep -E 'Warning|Error'; then \

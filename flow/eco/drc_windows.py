@@ -6,12 +6,15 @@ takes (47 by 20 on the cluster, 9.854 by 9.504 um). A draw's folder holds one GD
 shapes that reach into the window and a margin round it, so the window is the one under the median
 of its small shapes.
 
-Exit 1 while a window that the changed wiring crosses is not drawn by any of the draws given, or when no
-changed wiring is found.
+Exit 1 while a window that the changed wiring crosses is not drawn by any of the draws given, when no
+changed wiring is found, or when a draw's record names another GDS of the top than the one given.
 """
 import argparse
 import collections
+import hashlib
+import json
 import math
+import os
 import re
 import sys
 
@@ -92,10 +95,28 @@ def drawn_windows(folder):
     return drawn
 
 
+def check_layout(folder, gds):
+    """The draw's run record, beside its folder, must name this GDS by content."""
+    record = os.path.join(os.path.dirname(os.path.abspath(folder)), 'report.json')
+    try:
+        inputs = json.load(open(record))['inputs']
+    except (OSError, ValueError, KeyError) as error:
+        raise SystemExit(f'{folder}: no readable run record beside it ({error})')
+    name = os.path.basename(gds)
+    recorded = [digest for path, digest in inputs.items() if os.path.basename(path) == name]
+    if len(recorded) != 1:
+        raise SystemExit(f'{record}: {len(recorded)} inputs named {name}')
+    with open(gds, 'rb') as stream:
+        digest = hashlib.file_digest(stream, 'sha256').hexdigest()
+    if recorded[0] != digest:
+        raise SystemExit(f'{folder} was drawn on another GDS than {gds}')
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('start_def')
     parser.add_argument('final_def')
+    parser.add_argument('--gds', required=True, help='the GDS of the changed top that every draw must have read')
     parser.add_argument('--draw', action='append', default=[], metavar='SEED=FOLDER',
                         help='a DRC draw: its seed and the folder of its windows')
     args = parser.parse_args()
@@ -105,6 +126,7 @@ def main():
     checked = {}
     for draw in args.draw:
         seed, folder = draw.split('=', 1)
+        check_layout(folder, args.gds)
         for window in drawn_windows(folder):
             checked.setdefault(window, []).append(seed)
     print(f'{len(crossed)} windows crossed by changed wiring')

@@ -79,18 +79,20 @@ $(ECO)/final/attn_cluster.def: $(ECO)/5_2_route.odb flow/cluster/finish.tcl flow
 $(ECO)/final/attn_cluster.odb $(ECO)/final/attn_cluster.v $(ECO)/final/attn_cluster.sdc \
   $(ECO)/final/attn_cluster.spef: $(ECO)/final/attn_cluster.def
 
-# paths through the new logic at SS and FF, into the spare map's flops
+# paths through the new logic at SS and FF, into the spare map's flops and the rewired read data, one
+# line an endpoint at the top of each report
 ECO_FLOPS = $(shell awk '$$1 ~ /^spare_[0-9]+_flop$$/ && / D=/ { print $$1 }' $(ECO_SPARES))
 .PHONY: eco-paths
 eco-paths: $(ECO)/reports/new_paths_ss.rpt $(ECO)/reports/new_paths_ff.rpt
 
-$(ECO)/reports/new_paths_%.rpt: $(ECO)/final/attn_cluster.def flow/eco/new_paths.tcl
+$(ECO)/reports/new_paths_%.rpt: $(ECO)/final/attn_cluster.def $(ECO)/reports/changed_nets.txt flow/eco/new_paths.tcl
 	mkdir -p $(@D)
 	CLUSTER_OUT=$(ECO) CLUSTER_SDC=$(TOP_SDC) ECO_REPORT=$@ ECO_FLOPS='$(ECO_FLOPS)' \
+	  ECO_CHANGED=$(ECO)/reports/changed_nets.txt ECO_NET_REPORT=$(ECO)/reports/changed_nets_$*.rpt \
 	  ECO_CORNER_LIBS='$(if $(filter ss,$*),$(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS),$(LIBS_FF) $(SRAM_LIBS) $(TILE_LIB_FF))' \
 	  $(call pnr_stage,flow/eco/new_paths.tcl,$(ECO)/logs/new_paths_$*.log) > /dev/null
 	$(PNR_LOG_CHECK) $(ECO)/logs/new_paths_$*.log
-	grep -m4 'slack' $@
+	grep -E '^[^ ].* \((MET|VIOLATED)\)$$' $@
 
 $(ECO)/final/attn_cluster.gds: $(ECO)/final/attn_cluster.def $(TILE_GDS) flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top attn_cluster \
@@ -119,7 +121,8 @@ $(ECO)/final/attn_cluster_spares.txt: $(TOP)/final/attn_cluster_spares.txt $(ECO
 # bench, and its views and hand-off are the grade's targets on its folders.
 ECO_SIGNOFF := $(SIGNOFF_OUT)/attn_cluster_1200_eco1
 eco_files = GRADE=1200 TOP_FINAL=$(ECO)/final TOP_VIEWS=$(ECO)/views HANDOFF=build/handoff_1200_eco1 \
-  RELEASE=build/release_1200_eco1 CHECK_LEF_TOP_GRADE=$(ECO)/views/attn_cluster.lef
+  RELEASE=build/release_1200_eco1 CHECK_LEF_TOP_GRADE=$(ECO)/views/attn_cluster.lef \
+  CHECK_LEF_TOP_RELEASED=$(TOP)/views/attn_cluster.lef
 eco_checks = GRADE=1200 CHECKS=build/checks_1200_eco1 CHECK_DESIGN=$(ECO_DESIGN) \
   CHECK_TILE_NETLIST=$(TILE_FINAL)/attn_tile.v CHECK_TILE_DEF=$(TILE_FINAL)/attn_tile.def \
   CHECK_TOP_NETLIST=$(ECO)/final/attn_cluster.v CHECK_TOP_DEF=$(ECO)/final/attn_cluster.def \
@@ -140,9 +143,9 @@ eco-signoff-level: signoff-tile eco-src $(ECO)/synth/attn_cluster.v $(ECO)/final
 # The self-tests that read the revision's files run on them; those of the RTL and the tile are the grade's.
 eco-checks:
 	$(MAKE) --keep-going checks check-scan-top check-cellmix-selftest check-tile-links-selftest \
-	  check-scan-selftest check-grade-figures-selftest $(eco_checks)
+	  check-scan-selftest check-scan-clock-selftest check-grade-figures-selftest $(eco_checks)
 	$(MAKE) --keep-going check-flat check-flat-selftest $(eco_flat)
-	$(MAKE) --keep-going eco-compare eco-compare-selftest eco-drc-windows-selftest
+	$(MAKE) --keep-going eco-compare eco-compare-selftest eco-drc-windows-selftest eco-paths
 
 eco-views: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluster_spares.txt
 	$(MAKE) views-top $(eco_files)
@@ -156,10 +159,13 @@ eco-handoff: eco-views
 ECO_SELFTEST := $(ECO)/selftest
 .PHONY: eco-compare eco-compare-selftest eco-drc eco-drc-windows eco-drc-windows-selftest
 
-eco-compare: $(ECO)/final/attn_cluster.def
-	mkdir -p $(ECO)/reports
-	python3 -B flow/eco/def_nets.py compare $(TOP)/final/attn_cluster.def $< > $(ECO)/reports/changed_nets.txt
-	head -1 $(ECO)/reports/changed_nets.txt
+eco-compare: $(ECO)/reports/changed_nets.txt
+	head -1 $<
+
+$(ECO)/reports/changed_nets.txt: $(ECO)/final/attn_cluster.def flow/eco/def_nets.py
+	mkdir -p $(@D)
+	python3 -B flow/eco/def_nets.py compare $(TOP)/final/attn_cluster.def $< > $@.part
+	mv $@.part $@
 
 # The released DEF against itself has no changed net, and a copy of the revision's DEF with its first
 # M5 segment of regular wiring moved one track (0.048 um) east must fail.
@@ -174,36 +180,53 @@ eco-compare-selftest: $(ECO)/final/attn_cluster.def
 	$(expect_failure) $(ECO_SELFTEST)/compare_m5_moved.log 'elements on V4 or above changed' \
 	  python3 -B flow/eco/def_nets.py compare $(TOP)/final/attn_cluster.def $(ECO_SELFTEST)/m5_moved.def
 
-# DRC draws beyond the sign-off's own, each by seed into a folder of its own, and which of the windows
-# that the changed wiring crosses each drew. The whole sign-off's draw counts as the default.
-ECO_DRC_SEEDS ?= 1 2 3 4 5
+# DRC draws beyond the sign-off's own, each by seed into a folder of its own, five side by side, and
+# which of the windows that the changed wiring crosses each drew. The whole sign-off's draw counts as the
+# default. Seeds 6 to 10 are drawn only while a window stays undrawn after the first five, and a window
+# still undrawn after ten stays open in the table, which then fails.
+ECO_DRC_FIRST ?= 1 2 3 4 5
+ECO_DRC_MORE ?= 6 7 8 9 10
 ECO_DRC_THREADS ?= 3
 ECO_DRC_OUT := build/signoff_drc
-eco_draws = --draw default=$(ECO_SIGNOFF)/drc $(foreach seed,$(ECO_DRC_SEEDS),--draw $(seed)=$(ECO_DRC_OUT)/eco1_seed$(seed)/drc)
+eco_draw_reports = $(foreach seed,$(1),$(ECO_DRC_OUT)/eco1_seed$(seed)/report.json)
+eco_drawn = $(sort $(patsubst $(ECO_DRC_OUT)/eco1_seed%/report.json,%,$(wildcard $(ECO_DRC_OUT)/eco1_seed*/report.json)))
+eco_draws = --draw default=$(ECO_SIGNOFF)/drc $(foreach seed,$(eco_drawn),--draw $(seed)=$(ECO_DRC_OUT)/eco1_seed$(seed)/drc)
 
-eco-drc: $(foreach seed,$(ECO_DRC_SEEDS),$(ECO_DRC_OUT)/eco1_seed$(seed)/report.json)
+eco-drc:
+	$(MAKE) -j$(words $(ECO_DRC_FIRST)) $(call eco_draw_reports,$(ECO_DRC_FIRST))
+	$(MAKE) eco-drc-windows || $(MAKE) -j$(words $(ECO_DRC_MORE)) $(call eco_draw_reports,$(ECO_DRC_MORE))
 
 $(ECO_DRC_OUT)/eco1_seed%/report.json: eco-src $(ECO)/synth/attn_cluster.v $(ECO)/final/attn_cluster.gds
 	signoff run -j $(ECO_DRC_THREADS) $(ECO_CONFIG) --only drc --seed $* --out $(@D)
 
-eco-drc-windows: $(ECO)/final/attn_cluster.def
+# Each draw must have read this layout's GDS.
+eco-drc-windows: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluster.gds
 	mkdir -p $(ECO)/reports
-	$(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< $(eco_draws) > $(ECO)/reports/drc_windows.txt \
-	  || { cat $(ECO)/reports/drc_windows.txt; exit 1; }
+	$(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< --gds $(ECO)/final/attn_cluster.gds \
+	  $(eco_draws) > $(ECO)/reports/drc_windows.txt || { cat $(ECO)/reports/drc_windows.txt; exit 1; }
 	tail -1 $(ECO)/reports/drc_windows.txt
 
 # A draw of a single window from the whole sign-off's DRC leaves windows that the changed wiring
-# crosses undrawn, and must fail.
-eco-drc-windows-selftest: $(ECO)/final/attn_cluster.def
-	rm -rf $(ECO_SELFTEST)/one_window && mkdir -p $(ECO_SELFTEST)/one_window
-	cp $(ECO_SIGNOFF)/drc/window0.gds $(ECO_SELFTEST)/one_window/
+# crosses undrawn, and must fail. So must the whole draw once its record names another GDS.
+eco-drc-windows-selftest: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluster.gds
+	rm -rf $(ECO_SELFTEST)/one_window && mkdir -p $(ECO_SELFTEST)/one_window/drc
+	cp $(ECO_SIGNOFF)/drc/window0.gds $(ECO_SELFTEST)/one_window/drc/
+	cp $(ECO_SIGNOFF)/report.json $(ECO_SELFTEST)/one_window/
 	$(expect_failure) $(ECO_SELFTEST)/drc_windows_one.log '^[0-9]+ of [0-9]+ drawn, [1-9][0-9]* not drawn' \
-	  $(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< \
-	  --draw one=$(ECO_SELFTEST)/one_window
+	  $(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< --gds $(ECO)/final/attn_cluster.gds \
+	  --draw one=$(ECO_SELFTEST)/one_window/drc
+	rm -rf $(ECO_SELFTEST)/other_layout && mkdir -p $(ECO_SELFTEST)/other_layout
+	ln -s $(abspath $(ECO_SIGNOFF)/drc) $(ECO_SELFTEST)/other_layout/drc
+	sed 's/"\([^"]*attn_cluster\.gds\)": "[0-9a-f]*"/"\1": "0000"/' $(ECO_SIGNOFF)/report.json > $(ECO_SELFTEST)/other_layout/report.json
+	! cmp -s $(ECO_SIGNOFF)/report.json $(ECO_SELFTEST)/other_layout/report.json
+	$(expect_failure) $(ECO_SELFTEST)/drc_windows_other.log 'was drawn on another GDS' \
+	  $(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< --gds $(ECO)/final/attn_cluster.gds \
+	  --draw other=$(ECO_SELFTEST)/other_layout/drc
 
-# The release draws DRC again with every seed, beside each other, and lists the windows each drew.
-eco-release: eco-checks eco-handoff
-	$(MAKE) -j$(words $(ECO_DRC_SEEDS)) eco-drc
+# The revision's own checks ran within the grade's sign-off. The release draws DRC again and lists the
+# windows each draw took.
+eco-release: eco-handoff
+	$(MAKE) eco-drc
 	$(MAKE) eco-drc-windows
 	$(MAKE) release-record $(eco_files) RELEASE_LEVELS='attn_tile_1200 attn_cluster_1200_eco1'
 

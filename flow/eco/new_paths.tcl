@@ -9,11 +9,52 @@ set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]
 
-set report $::env(ECO_REPORT)
+# the new flops' data and scan inputs, and the two read-data flops that the change rewires
 set flops [get_cells $::env(ECO_FLOPS)]
+set flop_inputs [get_pins -of_objects $flops -filter "direction == input && (name == D || name == SI)"]
 set read_data [get_pins -of_objects [get_cells {u_apb.apb_prdata[0]$_DFFE_PP_ u_apb.apb_prdata[1]$_DFFE_PP_}] -filter "direction == input && name == D"]
-report_checks -path_delay max -to $flops -group_path_count 3 -format full_clock_expanded > $report
+set endpoints [concat $flop_inputs $read_data]
+
+# one line an endpoint first, then each worst path in full
+set report $::env(ECO_REPORT)
+report_checks -path_delay max -to $endpoints -endpoint_path_count 1 -group_path_count 100 -format end > $report
+report_checks -path_delay min -to $endpoints -endpoint_path_count 1 -group_path_count 100 -format end >> $report
+foreach pin $endpoints {
+  report_checks -path_delay max -to $pin -format full_clock_expanded >> $report
+  report_checks -path_delay min -to $pin -format full_clock_expanded >> $report
+}
 report_checks -path_delay max -through [get_pins spare_12_nand_0/Y] -format full_clock_expanded >> $report
-report_checks -path_delay max -to $read_data -format full_clock_expanded >> $report
-report_checks -path_delay min -to $flops -group_path_count 3 -format full_clock_expanded >> $report
-report_checks -path_delay min -to $read_data -format full_clock_expanded >> $report
+report_checks -path_delay max -from [get_ports {apb_pwdata[1]}] -format full_clock_expanded >> $report
+report_checks -path_delay min -from [get_ports {apb_pwdata[1]}] -format full_clock_expanded >> $report
+
+# every changed net, most added wire first: its driver, its worst slew and its load
+set changed {}
+set listing [open $::env(ECO_CHANGED)]
+foreach line [split [read $listing] \n] {
+  if {[llength $line] >= 3 && [string is double -strict [lindex $line 1]]} {
+    lappend changed [list [lindex $line 0] [lindex $line 1]]
+  }
+}
+close $listing
+set nets_report [open $::env(ECO_NET_REPORT) w]
+puts $nets_report [format "%-24s %9s %-36s %9s" net "added um" driver "slew ps"]
+foreach entry [lsort -real -decreasing -index 1 $changed] {
+  lassign $entry name added
+  set net [get_nets $name]
+  set drivers {}
+  foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+    lappend drivers "[get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name]"
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    lappend drivers "port [get_full_name $port]"
+  }
+  set slew 0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  puts $nets_report [format "%-24s %9.2f %-36s %9.1f" $name $added [join $drivers ", "] $slew]
+}
+foreach entry [lsort -real -decreasing -index 1 $changed] {
+  puts $nets_report [report_net -digits 2 [lindex $entry 0]]
+}
+close $nets_report

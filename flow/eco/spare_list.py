@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """The spare-cell list of a changed layout: the released list, with the function that the spare map
-gives each spare in use, and 'spare' for those still tied."""
+gives each spare in use, and 'spare' for those still free."""
 import argparse
 import sys
 
@@ -12,7 +12,9 @@ def main():
     parser.add_argument('--output', required=True)
     args = parser.parse_args()
 
+    # A spare flop whose scan input alone changes is only passed by its chain and stays free.
     uses = {}
+    rechained = {}
     for line in open(args.spare_map):
         text, _, comment = line.partition('#')
         fields = text.split()
@@ -20,13 +22,17 @@ def main():
             continue
         outputs = [f.split('=', 1)[1] for f in fields[1:] if f.split('=', 1)[0] in ('Y', 'QN')]
         inputs = [f for f in fields[1:] if f.split('=', 1)[0] not in ('Y', 'QN')]
-        uses[fields[0]] = ' '.join(inputs + [f'-> {o}' for o in outputs]) or '-'
+        connections = ' '.join(inputs + [f'-> {o}' for o in outputs]) or '-'
+        if [f.split('=', 1)[0] for f in fields[1:]] == ['SI']:
+            rechained[fields[0]] = connections
+        else:
+            uses[fields[0]] = connections
 
     rows = [line.split() for line in open(args.released)]
     if rows[0] != ['instance', 'cell', 'x_um', 'y_um']:
         raise SystemExit(f'{args.released}: unexpected header {rows[0]}')
     listed = {row[0] for row in rows[1:]}
-    unknown = sorted(set(uses) - listed)
+    unknown = sorted((set(uses) | set(rechained)) - listed)
     if unknown:
         raise SystemExit(f'spare map names cells that are not spares: {", ".join(unknown)}')
 
@@ -37,7 +43,7 @@ def main():
                 state = 'tie'
             else:
                 state = 'used' if name in uses else 'spare'
-            out.write(f'{name} {cell} {x} {y} {state} {uses.get(name, "-")}\n')
+            out.write(f'{name} {cell} {x} {y} {state} {uses.get(name, rechained.get(name, "-"))}\n')
     used = len(uses)
     left = sum(1 for row in rows[1:] if row[0] not in uses and not row[0].endswith('_tie'))
     print(f'spare list: {used} spares used, {left} left, written to {args.output}')
