@@ -13,8 +13,8 @@ levels, and from the final DEF and LEF of that run. The SRAM views are typical-o
 figure that rests on them (timing through an SRAM, SRAM power, and the IR drop that follows from it) is
 an estimate.
 
-The sections below describe the 1.0 GHz grade. The 1.2 GHz grade differs only where the next section
-says.
+The sections below describe the 1.0 GHz grade, except the scan chains, which `Scan and test`_ gives
+for every grade. The 1.2 GHz grade and its revision 2 differ only where the next two sections say.
 
 The 1.2 GHz grade
 -----------------
@@ -68,11 +68,40 @@ tile's views (the tile is unchanged) and the spare list with the spares in use m
 Software tells the revisions apart by ID bits 7:0: 0x01 is revision 1 (and the 1.0 GHz grade), 0x02
 is revision 2. On revision 1, ERROR bit 1 reads 0 and a write to it changes nothing, so a driver
 written for revision 2 runs on revision 1 but never sees ``NAN`` set. A host that wants the flag for
-each group reads ERROR after the group's last result beat has been accepted and at least eight
-``pclk`` cycles have passed, then writes 0x2 to clear it.
+each group reads ERROR once GROUPS counts the group and then writes 0x2 to clear it. Both transfers
+must begin before the next group's first result beat is accepted, which comes at least 560
+``clk_core`` cycles after the group's final one. The section "APB registers" of "Cluster interface"
+gives the timing and the outcome when a clear meets a NaN result.
 
-For the chip, ``apb_pwdata[1]`` is read now. It drives one BUFx2 in the cluster, as the other APB inputs
-do, and its port budget is the APB port's. Nothing else at the ports changes.
+At the ports, ``apb_pwdata[1]`` is read for the first time. Its port net drives a spare BUFx2 in the
+column (group 19's) through 14.2 um of new wire, and the net of ``apb_pwrite`` drives a second spare
+BUFx2 (group 2's) besides its port buffer, for the new read logic. Both pins therefore load the
+chip's driver more than in revision 1. The budgets, and the driver and load that the constraints
+assume, are unchanged. These inputs differ by more than 0.01 fF between the two revisions' hand-off
+Liberty (capacitance in fF):
+
+======================= ============ ============ ============ ============
+input                   SS, rev. 1   SS, rev. 2   FF, rev. 1   FF, rev. 2
+======================= ============ ============ ============ ============
+``apb_pwdata[1]``       0.0086       2.6197       0.0086       2.6902
+``apb_pwrite``          0.7351       1.7487       0.8409       1.9249
+``s_load_tdata[251]``   1.4489       1.5162       1.5415       1.6088
+``s_load_tdata[141]``   1.6909       1.7362       1.7835       1.8289
+``s_load_tuser[3]``     1.2445       1.2830       1.3674       1.4059
+``s_load_tdata[158]``   1.7258       1.7550       1.8184       1.8477
+======================= ============ ============ ============ ============
+
+For comparison, ``apb_pwdata[0]``, which has a port buffer of its own, reads 0.6602 fF at SS and
+0.7831 fF at FF in revision 2. The four load port inputs gain 0.03 to 0.07 fF in revision 2's
+extraction. Another 37 inputs differ by 0.009 fF or less (the most is ``scan_in[5]``, 5.0806 against
+5.0894 fF at SS), and the other 316 inputs are equal.
+
+Scan differs in two chains. The flop that holds ``ERROR.NAN`` is a ``clk_core`` spare (group 19's)
+moved to ``pclk`` in metal. It left chain 32, which now closes around its old place, and joined chain
+34 between ``u_crossing.apb_groups[14]`` and ``u_crossing.apb_groups[15]``. Chain 32 is therefore one
+flop shorter and chain 34 one longer, and both change polarity (see `Scan and test`_). The tile chains
+and chain 33 are those of revision 1, so a tester program for revision 1 needs only chains 32 and 34
+changed.
 
 Outline and pins
 ----------------
@@ -290,7 +319,7 @@ two ports counts against the router:
 The minimum delays leave the wire out, which is the safe side for hold.
 
 Chip-level timing of the cluster itself should read the hand-off SDC, which names the reference register
-explicitly. The committed constraint files find that register with a helper of the sign-off installation,
+explicitly. The committed constraint files find that register with a procedure of the sign-off installation,
 which a chip's tools will not have.
 
 Resets
@@ -347,23 +376,32 @@ Shift runs at 100 MHz on both clocks. The scan ports get half the period, so the
 ``scan_in`` no earlier than the cluster's reference edge and at most 5 ns after it, and reads
 ``scan_out`` 5 ns before the next edge.
 
-==================== ========== =========== =========== ===========================================
-chain                clock      flops       output      source of the length
-==================== ========== =========== =========== ===========================================
-4t, 4t+1, 4t+2       clk_core   1,732 each  true        run record "Tile first placement"
+The chains differ by grade, because the 1.2 GHz grade's spare flops sit on them, and revision 2
+moves one flop from chain 32 to chain 34. Each entry gives the chain's length in flops and whether
+``scan_out`` shows the bit that entered ``scan_in`` that many shifts earlier (true) or its complement
+(inverted):
+
+==================== ========== ================= ===================== =====================
+chain                clock      1.0 GHz grade     1.2 GHz, revision 1   1.2 GHz, revision 2
+==================== ========== ================= ===================== =====================
+4t, 4t+1, 4t+2       clk_core   1,732, true       1,748, true           1,748, true
 (tile t = 0 to 7)
-4t+3                 clk_core   1,733       inverted    the same, and the project's scan check
-32                   clk_core   1,227       inverted    "Floorplan and clocking", section "Scan"
-33                   clk_core   1,228       true        the same
-34                   pclk       60          true        the same
-==================== ========== =========== =========== ===========================================
+4t+3                 clk_core   1,733, inverted   1,749, inverted       1,749, inverted
+32                   clk_core   1,227, inverted   1,239, inverted       1,238, true
+33                   clk_core   1,228, true       1,240, true           1,240, true
+34                   pclk       60, true          60, true              61, inverted
+all 35 chains                   57,947            58,483                58,483
+==================== ========== ================= ===================== =====================
 
 Chain k of tile t runs from ``scan_in[4t+k]`` to the tile and back to ``scan_out[4t+k]`` by wire.
 Chains 32 and 33 hold the top's ``clk_core`` flops (north and south half of the west column) and chain
-34 its ``pclk`` flops. The chains hold 57,947 flops in all and the longest is
-1,733, so a full load takes 1,733 shift cycles (17.3 us at 100 MHz). The project's scan check shifted
-every chain of the final netlists with no error (run record "Release 1.0"), and the output column
-is its report on those netlists.
+34 its ``pclk`` flops. The longest chain has 1,733 flops in the 1.0 GHz grade and 1,749 in the
+1.2 GHz grade, so a full load takes 1,733 or 1,749 shift cycles (17.3 or 17.5 us at 100 MHz).
+
+The table is the report of the project's scan check, ``make check-scan-top``, which joins the final
+netlists of a level's top and tile and shifts every chain through the cluster's ports. In release
+1.2 it ran on the final netlists of both grades and of revision 2 (for revision 2 within ``make
+eco-checks GRADE=1200``) and shifted all 35 chains of each with no error (run record "Release 1.2").
 
 The scan flops (``SDFHx1`` and ``SDFLx1``) have only a QN output, so every stage inverts the shifted
 bit, and a chain of odd length returns its input inverted. The test program has to take the polarity of
@@ -413,7 +451,7 @@ TT, FF
 The kit has no layout for the SRAMs, so the cluster's GDS holds them as black boxes, which the SRAMs'
 own layouts have to fill at the chip level.
 
-The written SDC files read in a plain timer without the sign-off installation's helper, and give the
+The written SDC files read in a plain timer without the sign-off installation's procedures, and give the
 same unconstrained-endpoint counts and worst slacks as the committed constraints (checked by
 ``make handoff``). Their port delays name particular register clock pins of this netlist, so they must
 be written again after any change of the netlist. ``core_rst_n`` and ``presetn`` have no input delay

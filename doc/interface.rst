@@ -7,7 +7,7 @@ APB4 registers run on ``pclk`` (100 MHz), which is asynchronous to ``clk_core``.
 queries arrive as 256-bit beats on the load port, and every query group leaves as 64 beats of BF16
 results on the result port. The host sets ``CTRL.ENABLE`` to let groups start and reads progress and
 errors over APB. This page gives what can be seen at the ports and registers. How the results are
-computed is in :doc:`numerics`.
+computed is in "Numerics".
 
 Ports
 -----
@@ -183,13 +183,41 @@ drains as: ``m_result_tvalid`` and ``m_result_tready`` high and ``m_result_tdata
 0x7FC0 in all 16 bits. A NaN row gives eight such beats and a finite row none. An infinity (0x7F80
 or 0xFF80) is not a NaN row and does not set the bit. The bit is set within eight ``pclk`` cycles of
 that beat, as ``ERROR.LOAD`` is after an order error. Because the event is taken at the port, the
-bit belongs to results that the host has already received. A host that reads ERROR after each group
-has been read out, and clears it, sees the flag of that group. The next group may already be
-draining into the results buffer, but its rows do not count until they are sent.
+bit belongs to results that the host has already received. The next group may already be draining
+into the results buffer, but its rows do not count until they are sent.
 
 A write to ERROR with ``apb_pstrb[0]`` set clears ``NAN`` if ``apb_pwdata[1]`` is 1 and ``LOAD``
-if ``apb_pwdata[0]`` is 1. A new event and a clear of the same bit in one ``pclk`` cycle leave the
-bit set.
+if ``apb_pwdata[0]`` is 1. The clear takes effect at the ``pclk`` edge that ends the write's access
+phase. Outside resets, a NaN beat is never dropped on its way to the register. It reaches ``NAN``
+with one of the status rounds described below, at a ``pclk`` edge after the beat. If that edge
+comes before the clear's edge, the clear removes the beat. If it is the clear's own edge or a later
+one, ``NAN`` is set after the clear, because an event wins over a clear in the same ``pclk`` cycle.
+Which round carries a beat depends on the phase of the handshake, which cannot be seen at the ports.
+Counted from the ``pclk`` edge at which the clear's access phase begins, a NaN beat therefore has
+these outcomes:
+
+============================================= =============================================
+NaN beat accepted                             ``NAN`` after the clear
+============================================= =============================================
+eight or more ``pclk`` cycles before the edge 0, the clear removes it
+less than eight ``pclk`` cycles before it     0 or 1, the order is free
+after the edge                                1
+============================================= =============================================
+
+A beat that the clear removes is lost to a host that read ERROR before the beat reached it.
+
+A host that wants the flag of each group reads ERROR once GROUPS counts the group and then writes
+0x2 to ERROR. GROUPS and ``NAN`` are updated by the same status rounds, and no round counts a group
+before it has carried every NaN beat of that group, so once GROUPS counts a group, ``NAN`` holds all
+of its NaN rows. The read and the clear must both begin their access phases before the next
+group's first result beat is accepted. Otherwise NaN beats of the next group can be read as the last
+group's, or be cleared before the host sees them. The sequencer starts the next group's last block
+only after the previous group's final result beat has been accepted, and that block's 308 cycles on
+the stream and its drain of 64 beats, 4 cycles apart, come before the next group's first result
+beat. A host thus has at least 560 ``clk_core`` cycles from a group's final result beat (about
+467 ns, or 46 ``pclk`` cycles, at 1.2 GHz), of which GROUPS takes up to eight ``pclk`` cycles. If
+the host is later than this, ``NAN`` may include beats of the next group and the clear may remove
+them, so the host then has to check that group's results itself.
 
 ``ENABLE`` is sampled when the sequencer starts a group, which is when it begins to send the
 group's query to the tiles. A group that has started runs to its end whatever ``ENABLE`` does
@@ -244,22 +272,34 @@ falls on edge 3) and is not sent again.
 
 The APB registers keep their values, except that GROUPS reads 0 once ``CORE_RESET`` reads 1 and
 stays 0 until a group completes after release. ``ERROR.LOAD`` and ``ERROR.NAN`` are kept, but an
-order error or a NaN result beat in the last eight ``pclk`` cycles before the core reset may not
-reach them. APB transfers complete as usual during a core reset.
+order error or a NaN result beat in the last eight ``pclk`` cycles before ``core_rst_n`` falls, or on
+edges 1 to 3 after it, may not reach them. APB transfers complete as usual during a core reset.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 CTRL and ERROR return to 0. GROUPS keeps its value, and STATUS is refreshed after release. The core
 keeps running: a group that has started completes and its results come out, and the next group
-waits until ``ENABLE`` is set again. An order error or a NaN result beat in the last eight ``pclk``
-cycles before the reset may be lost, since ERROR is being cleared anyway. A transfer in progress when
-``apb_pready`` drops completes once the reset is over, and a write then takes effect.
+waits until ``ENABLE`` is set again. A transfer in progress when ``apb_pready`` drops completes once
+the reset is over, and a write then takes effect.
+
+The core keeps taking order errors and NaN result beats while the APB side is in reset. Their
+outcome in ERROR is:
+
+=============================================== ============================================
+order error or NaN result beat                  outcome
+=============================================== ============================================
+before ``presetn`` falls                        cleared with ERROR
+while ``presetn`` is low, or in the eight       sets its bit or not, the order is free
+``pclk`` cycles after it rises
+later                                           sets its bit within eight ``pclk`` cycles
+=============================================== ============================================
 
 Shared buffers
 --------------
 
-Several agents meet on the buffers and registers. The outcome of each case is fixed:
+Several agents meet on the buffers and registers. The outcome of each case is fixed, or the table
+says where the order is free:
 
 ======================================================= =====================================================
 case                                                    outcome
@@ -277,8 +317,10 @@ a group's last block and a reserved results buffer      The block waits until th
 drain and result read-out                               Never meet, because of the reservation above
 a load order error and a clear of ERROR.LOAD in the     ``ERROR.LOAD`` stays set
 same ``pclk`` cycle
-a NaN result event and a clear of ERROR.NAN in the      ``ERROR.NAN`` stays set (revision 2)
-same ``pclk`` cycle
+a NaN result event and a clear of ERROR.NAN in the      ``ERROR.NAN`` stays set (revision 2). At the ports
+same ``pclk`` cycle                                     the order is free for a NaN beat accepted less than
+                                                        eight ``pclk`` cycles before the clear's access phase
+                                                        (see `APB registers`_)
 an APB write to CTRL and a group start                  The group starts if the core saw ``ENABLE`` at 1
 ======================================================= =====================================================
 

@@ -10,8 +10,8 @@ sum and drains 64 BF16 results onto a drain bus that runs back along the chain t
 they are buffered and sent out on a 128-bit AXI4-Stream result port. An APB4 port on its own clock
 holds control and status.
 
-The numbers and roundings are in :doc:`numerics`, the ports and registers in :doc:`interface`, and
-the floorplan, power grid and clock tree in :doc:`floorplan`. The Python reference model
+The numbers and roundings are in "Numerics", the ports and registers in "Cluster interface", and
+the floorplan, power grid and clock tree in "Floorplan and clocking". The Python reference model
 (``model/attn_model.py``) is the executable part of this specification.
 
 Levels and names
@@ -269,6 +269,71 @@ scan flop, two NAND2, two NOR2, an inverter, a buffer, an AOI22 and an XOR2. The
 inputs tied low and are kept from optimization. The flops have D tied low and sit on the scan chains
 and on the clock tree, so they shift like every other flop. The hand-off lists every spare.
 
+Revision 2 of the 1.2 GHz grade
+-------------------------------
+
+A NaN row drains as 0x7FC0 in all 64 places, and in revision 1 nothing else tells the host, which has
+to scan a group's 4,096 results to find one. Revision 2 of the 1.2 GHz grade adds a sticky flag for
+it, ``ERROR.NAN`` (bit 1 of ERROR), and raises the revision in bits 7:0 of ID from 0x01 to 0x02, so
+that ID reads 0x4154_1002. The 1.0 GHz grade and revision 1 stay as released and still build. The
+section "APB registers" of "Cluster interface" gives what the host sees, and its section "Resets"
+what each reset does to the flag.
+
+The event is an accepted result beat whose first value is 0x7FC0 in all 16 bits (``m_result_tvalid``
+and ``m_result_tready`` high, ``m_result_tdata[15:0]`` equal to 0x7FC0). Each of a NaN row's eight
+beats matches and no finite row can. An infinity (0x7F80 or 0xFF80) shares the NaN's exponent, so the
+compare takes every bit. We take the event at the port and not at the drain. The next group drains
+into the results buffer before the host has read the last one, so a flag set at the drain would run
+one group ahead of the results that the host has received.
+
+The flag travels the way ``ERROR.LOAD`` does, as one more bit beside the status word of the crossing:
+
+============= ========= ================================================================================
+bit           clock     operation
+============= ========= ================================================================================
+pending       clk_core  set by an event, cleared when the status word is loaded and by a core reset
+held          clk_core  loaded with the status word, from the pending bit or from an event on the same
+                        edge
+``ERROR.NAN`` pclk      set when the APB side captures a held word whose held bit is 1, cleared by a
+                        write of 1 to ERROR bit 1 and by an APB reset. A capture wins over a clear on the
+                        same edge
+============= ========= ================================================================================
+
+The APB side starts a status round every three or four ``pclk`` cycles. The core loads the status
+word and the held bit on the same edge and returns an acknowledge, and the APB side captures both
+once the acknowledge has passed its synchronizer, so an event reaches ``ERROR.NAN`` within eight
+``pclk`` cycles. The held bit changes only at a load and is read only at the capture that follows
+it, so it is a qualified crossing like the status word. Its path to ``ERROR.NAN`` is bounded by one
+``clk_core`` period (833 ps) in both modes, as the other crossings are, and not by the ``pclk``
+period. A core reset clears only the pending bit, so the flag survives it. An APB reset clears the
+flag and skips the first capture after it, as for the rest of the status word, while the core goes
+on collecting events for the next round.
+
+Revision 2 is the level ``attn_cluster_1200_eco1`` (design file
+``designs/attn_cluster_1200_eco1.json``), with ``attn_tile_1200`` unchanged as its macro. It is made
+from the released top's final database by a change in metal alone. Every cell, its place, the fill
+and the taps stay as released, and only M1 to M4 and the vias up to V3 change. The RTL and bench
+changes are patches applied to a copy, so the released sources still build both grades.
+
+The new logic is made of the released layout's spare cells. It uses 44 spares in eight of the top's
+24 groups and leaves 172. All of them sit in the port strip west of the SRAMs, which block M1 to M4
+over their whole area. The compare is a tree of NOR2, NAND2 and AOI22 cells on the QN outputs of the
+result word's output register and of the valid register. ``m_result_tready`` enters at its last
+gate, in the group nearest its port buffer, because it arrives 375 ps into the cycle. The pending
+and held bits are two spare ``clk_core`` flops. There is no spare ``pclk`` flop, so ``ERROR.NAN`` is
+a third ``clk_core`` spare whose clock pin is moved to a ``pclk`` leaf in metal. It also moves from
+scan chain 32 to the ``pclk`` chain 34, so that each chain still shifts on one clock.
+``apb_pwdata[1]``, read for the first time, gets a spare BUFx2 as its port buffer, and
+``apb_pwrite`` a second one for the new read logic.
+
+A spare x1 gate that drives more than about 23 fF misses the 320 ps slew limit at SS, so long nets
+are driven through spare BUFx2 relays. Two relays carry the status load south to the held bit
+(31.9 um) and the held bit north to the capture (33.0 um). The longest new net, the clear of the
+pending bit (83.2 um, 14.3 fF), stays below that load and runs from its NAND2 with 247 ps of slew.
+The paths from ``m_result_tready`` meet setup at SS by 76.3 ps or more, and the held bit meets the
+833 ps bound by 351.5 ps. The run record "Revision 2 of the 1.2 GHz grade" gives the spare map, the
+route and the sign-off.
+
 Resets
 ------
 
@@ -279,8 +344,8 @@ reset at the next edge. A core reset alone returns the load port, sequencer, til
 idle and leaves the APB registers as they were. After it, the load port discards beats until a beat
 that starts a group, so a beat that the router held across the reset cannot shift a group. An APB
 reset alone returns the registers to their reset values and leaves a group in flight undisturbed,
-since the core latches its configuration at each group start. :doc:`interface` states the outcome of
-every case.
+since the core latches its configuration at each group start. The section "Resets" of "Cluster
+interface" states the outcome of every case.
 
 Scan and clock gating
 ---------------------
