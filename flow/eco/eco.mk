@@ -94,6 +94,20 @@ $(ECO)/reports/new_paths_%.rpt: $(ECO)/final/attn_cluster.def $(ECO)/reports/cha
 	$(PNR_LOG_CHECK) $(ECO)/logs/new_paths_$*.log
 	grep -E '^[^ ].* \((MET|VIOLATED)\)$$' $@
 
+# the synthesized cones of the registers that the spare map builds or rewires
+ECO_REGISTERS = u_apb.error_nan$$_DFFE_PP_ u_crossing.held_nan$$_DFFE_PP_ u_crossing.nan_pending$$_DFFE_PP_ \
+  u_apb.apb_prdata[0]$$_DFFE_PP_ u_apb.apb_prdata[1]$$_DFFE_PP_
+.PHONY: eco-cones
+eco-cones: $(ECO)/reports/synth_cones.rpt
+
+$(ECO)/reports/synth_cones.rpt: $(ECO)/synth/attn_cluster.v flow/eco/cones.tcl
+	mkdir -p $(@D)
+	ECO_NETLIST=$< ECO_REPORT=$@ ECO_REGISTERS='$(ECO_REGISTERS)' \
+	  ECO_CORNER_LIBS='$(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS)' \
+	  $(call pnr_stage,flow/eco/cones.tcl,$(ECO)/logs/synth_cones.log) > /dev/null
+	$(PNR_LOG_CHECK) $(ECO)/logs/synth_cones.log
+	grep -v '^ ' $@
+
 $(ECO)/final/attn_cluster.gds: $(ECO)/final/attn_cluster.def $(TILE_GDS) flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top attn_cluster \
 	  $(addprefix --lef ,$(abspath $(TOP_LEFS))) $(addprefix --gds ,$(SC_GDS)) --block $(TILE_GDS) \

@@ -54,7 +54,7 @@ foreach entry [lsort -real -decreasing -index 1 $changed] {
   }
   puts $nets_report [format "%-24s %9.2f %-36s %9.1f" $name $added [join $drivers ", "] $slew]
 }
-foreach entry [lsort -real -decreasing -index 1 $changed] {
-  puts $nets_report [report_net -digits 2 [lindex $entry 0]]
-}
 close $nets_report
+foreach entry [lsort -real -decreasing -index 1 $changed] {
+  report_net -digits 2 [lindex $entry 0] >> $::env(ECO_NET_REPORT)
+}
