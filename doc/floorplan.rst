@@ -309,6 +309,10 @@ chain        clock      flops     order
 0 to 31      clk_core             the tiles' own chains
 ============ ========== ========= ==========================================
 
+The lengths are those of the 1.0 GHz grade. The 1.2 GHz grade's chains also hold its spare flops, and
+revision 2 moves one spare flop from chain 32 to chain 34. The section "Scan and test" of "Integration
+notes" gives every chain of each.
+
 Placement and routing
 ---------------------
 
