@@ -336,7 +336,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-levels signoff-tile signoff-top signoff-checks handoff
 signoff:
-	$(MAKE) --keep-going signoff-levels signoff-checks $(if $(GRADE_NAME),eco-checks)
+	$(MAKE) --keep-going signoff-levels signoff-checks $(if $(GRADE_NAME),signoff-eco-checks)
 
 signoff-levels: signoff-top
 

@@ -145,8 +145,12 @@ eco_flat = GRADE=1200 FLAT_STAGE=final FLAT=build/flat_1200_eco1 FLAT_DESIGN=$(E
   FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v FLAT_TOP_SPEF_SS=$(ECO_SIGNOFF)/parasitics/SS.spef \
   FLAT_TOP_SPEF_TT=$(ECO_SIGNOFF)/parasitics/TT.spef FLAT_TOP_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef
 
-.PHONY: eco-signoff eco-signoff-level eco-checks eco-views eco-handoff eco-release
+.PHONY: eco-signoff eco-signoff-level eco-checks eco-views eco-handoff eco-release signoff-eco-checks
 signoff-levels: eco-signoff-level
+
+# Within the grade's sign-off, and after its levels even when make runs jobs side by side
+signoff-eco-checks: signoff-levels
+	$(MAKE) eco-checks
 
 eco-signoff: eco-signoff-level
 	$(MAKE) eco-checks
