@@ -85,7 +85,7 @@ check-scan-top:
 check-scan-clock-selftest:
 	mkdir -p $(CHECK_SELFTEST)
 	$(python_check) checks/faults.py pclk-flop-on-core $(CHECK_TOP_NETLIST) $(CHECK_SELFTEST)/top_pclk_flop_on_core.v
-	$(expect_failure) $(CHECK_SELFTEST)/scan_pclk_flop_on_core.log 'pclk alone shifts 1 chains: [0-9]+ bits checked, [1-9]' \
+	$(expect_failure) $(CHECK_SELFTEST)/scan_pclk_flop_on_core.log 'pclk alone shifts 1 chains: [0-9]+ bits checked, [1-9][0-9]* errors' \
 	  $(python_check) checks/scan_shift.py $(CHECK_SELFTEST)/top_pclk_flop_on_core.v $(CHECK_TILE_NETLIST) --top attn_cluster \
 	  --clock clk_core --clock pclk --chain-clock pclk=34 --hold "test_mode=1'b1" \
 	  $(addprefix --liberty ,$(CHECK_LIBERTY)) $(addprefix --lef ,$(CHECK_SRAM_LEFS)) \
