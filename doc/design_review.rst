@@ -214,12 +214,12 @@ gives the runs of release 1.1 (run records "Sign-off of the 1.2 GHz grade" and "
 Review of revision 2 of the 1.2 GHz grade
 -----------------------------------------
 
-The plan for revision 2 (``ERROR.NAN`` by a metal-only change), with the released RTL, bench,
-spare-cell script, configurations and records, was read in one pass by a reviewer who had no part in
-writing it. That review numbers its four findings 17 to 20, and the table keeps its numbers. The last
-column gives the runs of the revision (run record "Revision 2 of the 1.2 GHz grade", the whole
-sign-off of ``attn_cluster_1200_eco1`` with ``--record``, and release 1.2's whole sign-off of it on the
-final bench, run record "Release 1.2").
+The review of the plan for revision 2 (``ERROR.NAN`` by a metal-only change), which covered the
+released RTL, bench, spare-cell script, configurations and records, numbers its four findings 17 to
+20, and the table keeps its numbers. The last column gives the runs of the revision (run record
+"Revision 2 of the 1.2 GHz grade", the whole sign-off of ``attn_cluster_1200_eco1`` with
+``--record``, and the two runs of release 1.2 with its whole sign-off on the final bench, run record
+"Release 1.2").
 
 .. list-table::
    :header-rows: 1
@@ -248,10 +248,11 @@ final bench, run record "Release 1.2").
      - medium
      - BUFx2 relays on the long nets that leave the crossing, the compare from the port's output
        register with ``m_result_tready`` at the last gate, in the group nearest its port buffer.
-     - sign-off ``slack`` and ``electrical`` of the revision at SS and FF, the route's layers in the run
-       record
+     - sign-off ``slack`` and ``electrical`` of the revision at SS and FF, ``make eco-paths`` for each
+       new endpoint, the route's layers in the run record
      - passes: every changed wire on M2 to M4; the longest x1-driven net 83 um, 14.3 fF and 247 ps
-       at SS; ready to the pending bit +78.2 ps; held bit to ERROR.NAN +351.5 ps of 833 ps
+       at SS; ready to the held bit +76.3 ps and to the pending bit +78.2 ps; held bit to ERROR.NAN
+       +351.5 ps of 833 ps
    * - 19
      - Reading ``apb_pwdata[1]`` breaks the shared list of unread inputs and the port-buffer rule, and
        no spare is a hold delay cell while the moved flop's clock is a new branch.
@@ -267,6 +268,7 @@ final bench, run record "Release 1.2").
      - medium
      - Further draws with ``--seed`` until every window that a changed wire crosses has been drawn, or
        ten draws.
-     - ``flow/eco/drc_windows.py`` on each draw's windows, in the run record
+     - ``make eco-drc`` (seeds 1 to 5, then 6 to 10 while a window is undrawn) and ``make
+       eco-drc-windows``, within the release, in the run record
      - passes: the 20 windows that the changed wiring crosses were all drawn by the default draw and
        draws 1 to 5, each with 0 violations; the north-west window first by draw 5

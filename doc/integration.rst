@@ -399,9 +399,10 @@ Chains 32 and 33 hold the top's ``clk_core`` flops (north and south half of the 
 1.2 GHz grade, so a full load takes 1,733 or 1,749 shift cycles (17.3 or 17.5 us at 100 MHz).
 
 The table is the report of the project's scan check, ``make check-scan-top``, which joins the final
-netlists of a level's top and tile and shifts every chain through the cluster's ports. In release
-1.2 it ran on the final netlists of both grades and of revision 2 (for revision 2 within ``make
-eco-checks GRADE=1200``) and shifted all 35 chains of each with no error (run record "Release 1.2").
+netlists of a level's top and tile and shifts every chain through the cluster's ports, first with both
+clocks and then chain 34 on ``pclk`` alone and the others on ``clk_core`` alone. In release 1.2 it ran
+on the final netlists of both grades and of revision 2 (for revision 2 within ``make eco-checks
+GRADE=1200``) and shifted all 35 chains of each with no error in both ways (run record "Release 1.2").
 
 The scan flops (``SDFHx1`` and ``SDFLx1``) have only a QN output, so every stage inverts the shifted
 bit, and a chain of odd length returns its input inverted. The test program has to take the polarity of

@@ -251,7 +251,7 @@ tile's abstract views taken before routing, are estimates.
      - +20.5 (FF, new logic)
      - n/a
      - 0 (router)
-     - 45 spares used, 88 nets rerouted, 0 cells added, moved or resized
+     - 44 spares used, 88 nets rerouted, 0 cells added, moved or resized
    * - ``grade_1200_rev2.rst``, sign-off
      - top, 1.2 GHz, revision 2
      - SIGNOFF PASS, with ``--record``, ``frozen`` passing

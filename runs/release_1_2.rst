@@ -1,13 +1,24 @@
 Release 1.2
 ===========
 
-``make release`` on a clean clone of commit ``297a956``, with the locked limits beside it and an empty
+``make release`` on a clean clone of commit ``12a6f3c``, with the locked limits beside it and an empty
 build folder: both grades' layouts and views first (two jobs), then revision 2's layout and views from
 the 1.2 GHz grade's final database, then three jobs side by side at 8 threads each: the whole sign-off
 of each grade's tile and top under the release bars, revision 2's whole sign-off beside the 1.2 GHz
 grade's top, the project's own checks and their self-tests on the final files of both grades and of
-the revision, and the three hand-offs. It started at 22:09 and ended at 23:05 UTC with exit status 0
-(56 minutes on the 15 cores; user time 444 minutes).
+the revision, and the three hand-offs. Revision 2's DRC was then drawn again with seeds 1 to 5, five
+draws side by side at 3 threads each. It started at 01:02 and ended at 02:14 UTC on 2026-12-22 with
+exit status 0 (73 minutes on the 15 cores; user time 772 minutes).
+
+A first run of this release, on commit ``297a956`` the day before, also ended with exit status 0, in
+56 minutes, with the same five verdicts and the same figures. The release was run again because the
+commits after it added to what ``make release`` does: the DRC draws of revision 2 and their window
+table, revision 2's checks within the grade's sign-off with the paths and nets of its new logic, the
+scan check shifting each clock's chains with the other clock held, the revision's LEF compared with
+revision 1's and not only with the 1.0 GHz grade's, and the spare list counting a re-chained spare flop
+as free. Between the two runs no RTL, constraint, bench source, locked file or layout script of
+either grade changed. Revision 2's spare map changed in one comment, and its layout came out byte for
+byte as in the first run.
 
 What changed since release 1.1
 ------------------------------
@@ -18,8 +29,11 @@ What changed since release 1.1
   copy in its build folder; the released RTL, bench, constraints and flow scripts are unchanged.
 - The APB inputs that the cluster does not read moved from the shared sign-off settings into a file that
   both released tops include, so that the revision can keep its own list.
-- ``make release`` runs the revision after the 1.2 GHz grade's tile, with its own checks, hand-off and
-  release record; CI applies both patches and runs the revision's lock, design and bench checks.
+- ``make release`` runs the revision after the 1.2 GHz grade's tile, with its own checks, hand-off,
+  DRC draws and release record; CI applies both patches and runs the revision's lock, design and bench
+  checks.
+- The scan check shifts chain 34 on ``pclk`` alone and the other chains on ``clk_core`` alone, after
+  the shift with both clocks, at every top, so that a chain that mixes the two clocks fails.
 
 The 1.0 GHz grade's 15 hand-off files are byte for byte release 1.0's, and the 1.2 GHz grade's 17 are
 byte for byte release 1.1's: each ``SHA256SUMS`` of this release equals the list in the run records
@@ -59,8 +73,8 @@ record                           every recorded figure equal to ``runs/signoff.c
 ================================ ====================================================================
 
 The project's own checks on the revision's final files (``make eco-checks GRADE=1200`` within the
-release), every self-test failing as expected on its bad input (56 self-test failures in the log, all
-of them expected ones):
+release), every self-test failing as expected on its bad input (62 expected self-test failures in the
+log, for all levels, and no other):
 
 ================================ =====================================================================
 check                            revision 2
@@ -72,12 +86,17 @@ mean arrival, SS / TT / FF       521.8 / 378.2 / 296.8 ps
 energy, drop                     28.86 nJ a block; 1.282% for tile and top together
 idle against load                3.96 mW idle, 5.61% of load
 scan                             35 chains, 58,483 flops on chains, 11,727 bits shifted with no
-                                 error; scan_in[34] (pclk) 61 flops, scan_in[32] 1,238
+                                 error; scan_in[34] (pclk) 61 flops, scan_in[32] 1,238; on
+                                 ``clk_core`` alone 34 chains and 9,782 bits, on ``pclk`` alone 1
+                                 chain and 257 bits, no error
 four-state reset                 0 unknown in 1,915 samples, RTL and changed netlist
 tile links                       no top cell on 2,135 bits
 cell mix                         12,679 top cells, SLVT 12.30%, hold buffers 5.10% (revision 1's)
-LEF abstract                     outline, 561 pins, 559 signal and 3,006 supply shapes equal to the
-                                 released abstract
+LEF abstract                     outline, 561 pins, 559 signal and 3,006 supply shapes equal to
+                                 revision 1's abstract
+new logic                        setup +76.3 ps at SS, hold +20.5 ps at FF (``make eco-paths``)
+changed wiring                   88 nets, 1,221.5 um added, 114.3 um removed, none on V4 or above
+DRC windows                      20 of 20 windows that the changed wiring crosses drawn
 ================================ =====================================================================
 
 Hand-off
@@ -87,7 +106,8 @@ Hand-off
 record step found every handed-off file that sign-off read equal to the file it judged
 (``build/release_1200_eco1/record.txt``). The tile's seven files are the 1.2 GHz grade's. The
 cluster's LEF holds the same lines as revision 1's in another order (the supply pins come first); its
-Liberty and SDC differ where ``apb_pwdata[1]`` is now read. The spare list marks the 45 spares in use.
+Liberty and SDC differ where ``apb_pwdata[1]`` is now read. The spare list marks the 44 spares in use.
+Every file is the first run's, except that list, which counted group 2's re-chained flop as used there.
 
 .. code-block:: text
 
@@ -107,16 +127,17 @@ Liberty and SDC differ where ``apb_pwdata[1]`` is now read. The spare list marks
    f3635efcd657a0ce30789a22ade112c0a50199f8db279ef9d788a5642097fa58  attn_cluster_ss.lib
    c8cbecc1c5c41fc9c0cc4f31976a17578f7b1a7ecaa8eb6ae88ee4328592c3fa  attn_cluster_ff.lib
    f55c0e379c87e196291d1c809d20fe611a91fee30d4f6a036633ed5574829749  attn_tile_spares.txt
-   d9d428a52a76c42ebd5f52e98de2cfdf18f654b7dbf1e9b6693eb9697130e3a0  attn_cluster_spares.txt
+   05cd34b6e942e9113cad47115864d024820a38ec630ea373f27a87cabb15205a  attn_cluster_spares.txt
 
 DRC draws
 ---------
 
-Beyond the release's default draw, five draws of the revision's DRC (``--only drc --seed 1`` to ``5``,
-each into its own folder) ran on the same GDS (the hand-off's ``attn_cluster.gds``, sha256
-``59aad9e8...``) beside the release, each with 0 violations, and together with the default draw they
-covered every one of the 20 windows that the changed wiring crosses (run record "Revision 2 of the 1.2
-GHz grade", section "DRC on the changed wiring").
+Beyond the release's default draw, ``make eco-drc`` drew the revision's DRC with seeds 1 to 5
+(``--only drc --seed N``, each into its own folder), each with 0 violations, on the same GDS as the
+sign-off (the hand-off's ``attn_cluster.gds``, sha256 ``59aad9e8...``, which each draw's record names).
+Together with the default draw they took every one of the 20 windows that the changed wiring crosses,
+so seeds 6 to 10 were not needed, and ``make eco-drc-windows`` gave the table of run record "Revision 2
+of the 1.2 GHz grade", section "DRC on the changed wiring", line for line.
 
 What was not run or not met
 ---------------------------
@@ -124,7 +145,7 @@ What was not run or not met
 - Fourteen mutants survive, seven in each level's draw, the same in both grades, and revision 2's draw
   leaves the same seven as revision 1's top; no legal stimulus at the ports shows them
   (``tb/README.rst``, "Weaknesses").
-- DRC is judged on sampled windows: 188 of the top's 940 a draw. For revision 2, six draws covered
+- DRC is judged on sampled windows: 188 of the top's 940 a draw. For revision 2, six draws took
   every window that the change crosses; the released levels keep release 1.1's draws.
 - The crossing check lists ``tile_id`` as static with a reason, and does not verify it.
 - The figures that rest on the SRAMs' typical-only views are estimates, and the SRAMs' layouts are not
@@ -132,4 +153,5 @@ What was not run or not met
 - In revision 2 the released read-mux gates that fed the read-data flops of bits 0 and 1 stay in place
   without loads.
 - CI does not run the release. ``.ci/run`` on a clean clone of the same commit, with an empty home
-  folder, passed in 492 s on the otherwise idle machine, after the release.
+  folder, passed in 517 s on the otherwise idle machine, after the release. On the first run's commit
+  it had passed in 492 s.
