@@ -81,15 +81,20 @@ check-scan-top:
 	  $(addprefix --liberty ,$(CHECK_LIBERTY)) $(addprefix --lef ,$(CHECK_SRAM_LEFS)) \
 	  $(addprefix --model ,$(CHECK_SRAM_MODELS)) --sim '$(check_sim)' --work $(CHECKS)/scan_top
 
-# A copy of the top whose first flop on a pclk leaf is clocked by clk_core must fail on pclk alone.
+# A copy of the top whose first flop on a pclk leaf is clocked by clk_core must fail on pclk alone, and
+# one whose first clk_core flop is clocked by pclk must fail on clk_core alone.
 check-scan-clock-selftest:
 	mkdir -p $(CHECK_SELFTEST)
-	$(python_check) checks/faults.py pclk-flop-on-core $(CHECK_TOP_NETLIST) $(CHECK_SELFTEST)/top_pclk_flop_on_core.v
-	$(expect_failure) $(CHECK_SELFTEST)/scan_pclk_flop_on_core.log 'pclk alone shifts 1 chains: [0-9]+ bits checked, [1-9][0-9]* errors' \
-	  $(python_check) checks/scan_shift.py $(CHECK_SELFTEST)/top_pclk_flop_on_core.v $(CHECK_TILE_NETLIST) --top attn_cluster \
-	  --clock clk_core --clock pclk --chain-clock pclk=34 --hold "test_mode=1'b1" \
-	  $(addprefix --liberty ,$(CHECK_LIBERTY)) $(addprefix --lef ,$(CHECK_SRAM_LEFS)) \
-	  $(addprefix --model ,$(CHECK_SRAM_MODELS)) --sim '$(check_sim)' --work $(CHECK_SELFTEST)/scan_pclk_flop_on_core
+	for case in "pclk-flop-on-core:pclk alone shifts 1 chains" "core-flop-on-pclk:clk_core alone shifts 34 chains"; do \
+	  fault=$${case%%:*}; \
+	  $(python_check) checks/faults.py $$fault $(CHECK_TOP_NETLIST) $(CHECK_SELFTEST)/top_$$fault.v && \
+	  $(expect_failure) $(CHECK_SELFTEST)/scan_$$fault.log "$${case#*:}: [0-9]+ bits checked, [1-9][0-9]* errors" \
+	    $(python_check) checks/scan_shift.py $(CHECK_SELFTEST)/top_$$fault.v $(CHECK_TILE_NETLIST) --top attn_cluster \
+	    --clock clk_core --clock pclk --chain-clock pclk=34 --hold "test_mode=1'b1" \
+	    $(addprefix --liberty ,$(CHECK_LIBERTY)) $(addprefix --lef ,$(CHECK_SRAM_LEFS)) \
+	    $(addprefix --model ,$(CHECK_SRAM_MODELS)) --sim '$(check_sim)' --work $(CHECK_SELFTEST)/scan_$$fault \
+	  || exit 1; \
+	done
 
 # feed points of the chip grid, as sign-off reads them, against the list that the power grid wrote
 check-power-sources:

@@ -55,21 +55,23 @@ def tie_enable(text):
     return text, f"SE of the 900th chained scan flop tied low instead of {net}"
 
 
-def pclk_flop_on_core(text):
-    """The first scan flop on a pclk leaf takes the clock net of the first scan flop off pclk."""
-    target = source = None
+def move_clock(text, onto_core):
+    """The first scan flop on one clock takes the clock net of the first scan flop on the other: a
+    flop on a pclk leaf goes onto clk_core, or a flop off pclk onto a pclk leaf."""
+    on_pclk = off_pclk = None
     for match in re.finditer(SCAN_FLOP, text):
         body = text[match.start():text.index(";", match.start())]
         clock = re.search(r"\.CLK\s*\(([^()]*)\)", body)
         if not clock:
             continue
         net = clock.group(1).strip()
-        if target is None and re.fullmatch(r"clknet_\w*_pclk", net):
-            target = match
-        elif source is None and "pclk" not in net:
-            source = net
-    if target is None or source is None:
+        if on_pclk is None and re.fullmatch(r"clknet_\w*_pclk", net):
+            on_pclk = (match, net)
+        elif off_pclk is None and "pclk" not in net:
+            off_pclk = (match, net)
+    if on_pclk is None or off_pclk is None:
         sys.exit("faults: no scan flop on a pclk leaf, or none off pclk")
+    (target, _), (_, source) = (on_pclk, off_pclk) if onto_core else (off_pclk, on_pclk)
     text, net = replace_pin(text, target, "CLK", source)
     return text, f"CLK of the first scan flop on {net} moved to {source}"
 
@@ -127,7 +129,8 @@ def report_fault(fault, source, figure, value):
 
 
 NETLIST_FAULTS = {"cut-link": cut_link, "swap-flops": swap_flops, "tie-enable": tie_enable,
-                  "buffer-link": buffer_link, "load-link": load_link, "pclk-flop-on-core": pclk_flop_on_core}
+                  "buffer-link": buffer_link, "load-link": load_link, "pclk-flop-on-core": lambda text: move_clock(text, True),
+                  "core-flop-on-pclk": lambda text: move_clock(text, False)}
 
 
 def main():
