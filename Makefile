@@ -346,7 +346,7 @@ signoff-tile: final-tile views-tile
 signoff-top: signoff-tile gds-top
 	signoff run -j $(THREADS) $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)
 
-signoff-checks: signoff-levels
+signoff-checks: signoff-top
 	$(MAKE) --keep-going checks check-scan-top check-selftest check-scan-clock-selftest \
 	  CHECK_TILE_NETLIST=$(TILE_FINAL)/attn_tile.v CHECK_TILE_DEF=$(TILE_FINAL)/attn_tile.def \
 	  CHECK_TOP_NETLIST=$(TOP)/final/attn_cluster.v CHECK_TOP_DEF=$(TOP)/final/attn_cluster.def

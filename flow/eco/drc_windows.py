@@ -7,7 +7,9 @@ shapes that reach into the window and a margin round it, so the window is the on
 of its small shapes.
 
 Exit 1 while a window that the changed wiring crosses is not drawn by any of the draws given, when no
-changed wiring is found, or when a draw's record names another GDS of the top than the one given.
+changed wiring is found, when a window cannot be placed, or when a draw's record names another GDS of
+the top than the one given or a DRC check that did not pass. Only the first case ends the table with
+its count of windows not drawn.
 """
 import argparse
 import collections
@@ -49,6 +51,11 @@ def windows_of(box):
             for row in range(int(y1 // PITCH[1]), int(y2 // PITCH[1]) + 1)}
 
 
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 def changed_windows(start_def, final_def):
     _, _, _, before, _ = read_def(start_def)
     _, _, _, after, _ = read_def(final_def)
@@ -81,17 +88,17 @@ def drawn_windows(folder):
                     xs.append(box.center().x)
                     ys.append(box.center().y)
         if len(xs) < 100:
-            raise SystemExit(f'{path}: {len(xs)} small shapes, too few to place the window')
+            fail(f'{path}: {len(xs)} small shapes, too few to place the window')
         xs.sort()
         ys.sort()
         low, high = len(xs) // 10, len(xs) - 1 - len(xs) // 10
         middle = (xs[len(xs) // 2], ys[len(ys) // 2])
         span = (xs[high] - xs[low], ys[high] - ys[low])
         if span[0] > PITCH[0] + 1 or span[1] > PITCH[1] + 1:
-            raise SystemExit(f'{path}: the middle 80% of its shapes span {span[0]:.1f} by {span[1]:.1f} um, more than a window')
+            fail(f'{path}: the middle 80% of its shapes span {span[0]:.1f} by {span[1]:.1f} um, more than a window')
         drawn |= windows_of((middle[0], middle[1], middle[0], middle[1]))
     if not drawn:
-        raise SystemExit(f'{folder}: no window GDS')
+        fail(f'{folder}: no window GDS')
     return drawn
 
 
@@ -99,17 +106,21 @@ def check_layout(folder, gds):
     """The draw's run record, beside its folder, must name this GDS by content."""
     record = os.path.join(os.path.dirname(os.path.abspath(folder)), 'report.json')
     try:
-        inputs = json.load(open(record))['inputs']
-    except (OSError, ValueError, KeyError) as error:
-        raise SystemExit(f'{folder}: no readable run record beside it ({error})')
+        report = json.load(open(record))
+        inputs = report['inputs']
+        status = report['checks']['drc']['status']
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f'{folder}: no readable run record with a DRC check beside it ({error})')
+    if status != 'pass':
+        fail(f'{record}: the DRC check is {status}, not pass')
     name = os.path.basename(gds)
     recorded = [digest for path, digest in inputs.items() if os.path.basename(path) == name]
     if len(recorded) != 1:
-        raise SystemExit(f'{record}: {len(recorded)} inputs named {name}')
+        fail(f'{record}: {len(recorded)} inputs named {name}')
     with open(gds, 'rb') as stream:
         digest = hashlib.file_digest(stream, 'sha256').hexdigest()
     if recorded[0] != digest:
-        raise SystemExit(f'{folder} was drawn on another GDS than {gds}')
+        fail(f'{folder} was drawn on another GDS than {gds}')
 
 
 def main():
@@ -122,7 +133,7 @@ def main():
     args = parser.parse_args()
     crossed = changed_windows(args.start_def, args.final_def)
     if not crossed:
-        raise SystemExit('no changed wiring between the two layouts')
+        fail('no changed wiring between the two layouts')
     checked = {}
     for draw in args.draw:
         seed, folder = draw.split('=', 1)

@@ -12,12 +12,13 @@ ECO_SPARES ?= eco/rev2_spares.txt
 eco-src: $(ECO_SRC)/applied
 
 # The released RTL and bench stay as they are. The revision's sources are a copy with the patches
-# applied, which fails on any hunk that does not apply exactly.
+# applied, which fails on any hunk that does not apply exactly. The stamp holds the copied RTL's
+# checksums too, so that the revision is synthesized again after a change of the released RTL.
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
-	sha256sum $(ECO_PATCHES) > $@
+	sha256sum $(ECO_PATCHES) $(ECO_SRC)/rtl/*.sv > $@
 
 # The layout steps need the 1.2 GHz grade's settings, so from the default grade they call make again.
 ifneq ($(GRADE),1200)
@@ -79,15 +80,15 @@ $(ECO)/final/attn_cluster.def: $(ECO)/5_2_route.odb flow/cluster/finish.tcl flow
 $(ECO)/final/attn_cluster.odb $(ECO)/final/attn_cluster.v $(ECO)/final/attn_cluster.sdc \
   $(ECO)/final/attn_cluster.spef: $(ECO)/final/attn_cluster.def
 
-# paths through the new logic at SS and FF, into the spare map's flops and the rewired read data, one
-# line an endpoint at the top of each report
-ECO_FLOPS = $(shell awk '$$1 ~ /^spare_[0-9]+_flop$$/ && / D=/ { print $$1 }' $(ECO_SPARES))
+# paths at SS and FF into every flop input that the spare map connects, one line an endpoint at the top
+# of each report, and each changed net's driver, slew and load
 .PHONY: eco-paths
 eco-paths: $(ECO)/reports/new_paths_ss.rpt $(ECO)/reports/new_paths_ff.rpt
 
-$(ECO)/reports/new_paths_%.rpt: $(ECO)/final/attn_cluster.def $(ECO)/reports/changed_nets.txt flow/eco/new_paths.tcl
+$(ECO)/reports/new_paths_%.rpt: $(ECO)/final/attn_cluster.def $(ECO)/reports/changed_nets.txt $(ECO_SPARES) \
+  flow/eco/new_paths.tcl
 	mkdir -p $(@D)
-	CLUSTER_OUT=$(ECO) CLUSTER_SDC=$(TOP_SDC) ECO_REPORT=$@ ECO_FLOPS='$(ECO_FLOPS)' \
+	CLUSTER_OUT=$(ECO) CLUSTER_SDC=$(TOP_SDC) ECO_REPORT=$@ ECO_SPARES=$(ECO_SPARES) \
 	  ECO_CHANGED=$(ECO)/reports/changed_nets.txt ECO_NET_REPORT=$(ECO)/reports/changed_nets_$*.rpt \
 	  ECO_CORNER_LIBS='$(if $(filter ss,$*),$(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS),$(LIBS_FF) $(SRAM_LIBS) $(TILE_LIB_FF))' \
 	  $(call pnr_stage,flow/eco/new_paths.tcl,$(ECO)/logs/new_paths_$*.log) > /dev/null
@@ -126,8 +127,19 @@ doc/images/attn_cluster_1200_eco1.png: $(ECO)/final/attn_cluster.def flow/eco/pi
 	grep '^picture:' $(ECO)/logs/picture.log
 
 # the spare list with each spare's use
-$(ECO)/final/attn_cluster_spares.txt: $(TOP)/final/attn_cluster_spares.txt $(ECO_SPARES) flow/eco/spare_list.py
-	python3 -B flow/eco/spare_list.py $< $(ECO_SPARES) --output $@
+$(ECO)/final/attn_cluster_spares.txt: $(TOP)/final/attn_cluster_spares.txt $(ECO_SPARES) $(ECO)/final/attn_cluster.v \
+  flow/eco/spare_list.py
+	python3 -B flow/eco/spare_list.py $< $(ECO_SPARES) --netlist $(ECO)/final/attn_cluster.v --output $@
+
+# A copy of the map with one input of the compare on another net must not match the netlist.
+.PHONY: eco-spares-selftest
+eco-spares-selftest: $(ECO)/final/attn_cluster.v
+	mkdir -p $(ECO_SELFTEST)
+	sed 's/^spare_1_nor_0   A=_00978_/spare_1_nor_0   A=_00979_/' $(ECO_SPARES) > $(ECO_SELFTEST)/spares_moved.txt
+	! cmp -s $(ECO_SPARES) $(ECO_SELFTEST)/spares_moved.txt
+	$(expect_failure) $(ECO_SELFTEST)/spares_moved.log 'spare_1_nor_0.A is on _00978_ in the netlist, not _00979_' \
+	  python3 -B flow/eco/spare_list.py $(TOP)/final/attn_cluster_spares.txt $(ECO_SELFTEST)/spares_moved.txt \
+	  --netlist $< --output $(ECO_SELFTEST)/spares_moved_list.txt
 
 # ---------------------------------------------------------------- sign-off and hand-off
 # The revision signs off after the grade's tile, whose run its levels check reads, and beside the
@@ -148,12 +160,13 @@ eco_flat = GRADE=1200 FLAT_STAGE=final FLAT=build/flat_1200_eco1 FLAT_DESIGN=$(E
 .PHONY: eco-signoff eco-signoff-level eco-checks eco-views eco-handoff eco-release signoff-eco-checks
 signoff-levels: eco-signoff-level
 
-# Within the grade's sign-off, and after its levels even when make runs jobs side by side
-signoff-eco-checks: signoff-levels
-	$(MAKE) eco-checks
+# Within the grade's sign-off, after the revision's level even when make runs jobs side by side, and
+# whatever the grade's top gives
+signoff-eco-checks: eco-signoff-level
+	$(MAKE) --keep-going eco-checks eco-drc
 
 eco-signoff: eco-signoff-level
-	$(MAKE) eco-checks
+	$(MAKE) --keep-going eco-checks eco-drc
 
 eco-signoff-level: signoff-tile eco-src $(ECO)/synth/attn_cluster.v $(ECO)/final/attn_cluster.gds
 	signoff run -j $(THREADS) $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
@@ -163,7 +176,7 @@ eco-checks:
 	$(MAKE) --keep-going checks check-scan-top check-cellmix-selftest check-tile-links-selftest \
 	  check-scan-selftest check-scan-clock-selftest check-grade-figures-selftest $(eco_checks)
 	$(MAKE) --keep-going check-flat check-flat-selftest $(eco_flat)
-	$(MAKE) --keep-going eco-compare eco-compare-selftest eco-drc-windows-selftest eco-paths
+	$(MAKE) --keep-going eco-compare eco-compare-selftest eco-drc-windows-selftest eco-paths eco-spares-selftest
 
 eco-views: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluster_spares.txt
 	$(MAKE) views-top $(eco_files)
@@ -210,22 +223,30 @@ eco_draw_reports = $(foreach seed,$(1),$(ECO_DRC_OUT)/eco1_seed$(seed)/report.js
 eco_drawn = $(sort $(patsubst $(ECO_DRC_OUT)/eco1_seed%/report.json,%,$(wildcard $(ECO_DRC_OUT)/eco1_seed*/report.json)))
 eco_draws = --draw default=$(ECO_SIGNOFF)/drc $(foreach seed,$(eco_drawn),--draw $(seed)=$(ECO_DRC_OUT)/eco1_seed$(seed)/drc)
 
-eco-drc:
+# Draws older than the GDS are removed first. The table is written by a make of its own, which finds
+# the draws that exist by then.
+eco-drc: $(ECO)/final/attn_cluster.gds
+	for report in $(wildcard $(ECO_DRC_OUT)/eco1_seed*/report.json); do \
+	  [ $$report -nt $< ] || rm -rf $$(dirname $$report); done
 	$(MAKE) -j$(words $(ECO_DRC_FIRST)) $(call eco_draw_reports,$(ECO_DRC_FIRST))
-	$(MAKE) eco-drc-windows || $(MAKE) -j$(words $(ECO_DRC_MORE)) $(call eco_draw_reports,$(ECO_DRC_MORE))
+	$(MAKE) eco-drc-windows || grep -Eq '^[0-9]+ of [0-9]+ drawn, [1-9][0-9]* not drawn$$' $(ECO)/reports/drc_windows.txt
+	if grep -Eq '^[0-9]+ of [0-9]+ drawn, [1-9][0-9]* not drawn$$' $(ECO)/reports/drc_windows.txt; then \
+	  $(MAKE) -j$(words $(ECO_DRC_MORE)) $(call eco_draw_reports,$(ECO_DRC_MORE)) && $(MAKE) eco-drc-windows; fi
 
-$(ECO_DRC_OUT)/eco1_seed%/report.json: eco-src $(ECO)/synth/attn_cluster.v $(ECO)/final/attn_cluster.gds
+$(ECO_DRC_OUT)/eco1_seed%/report.json: $(ECO)/synth/attn_cluster.v $(ECO)/final/attn_cluster.gds | eco-src
 	signoff run -j $(ECO_DRC_THREADS) $(ECO_CONFIG) --only drc --seed $* --out $(@D)
 
-# Each draw must have read this layout's GDS.
+# Each draw must have read this layout's GDS and passed its DRC check.
 eco-drc-windows: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluster.gds
 	mkdir -p $(ECO)/reports
+	rm -f $(ECO)/reports/drc_windows.txt
 	$(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< --gds $(ECO)/final/attn_cluster.gds \
 	  $(eco_draws) > $(ECO)/reports/drc_windows.txt || { cat $(ECO)/reports/drc_windows.txt; exit 1; }
 	tail -1 $(ECO)/reports/drc_windows.txt
 
 # A draw of a single window from the whole sign-off's DRC leaves windows that the changed wiring
-# crosses undrawn, and must fail. So must the whole draw once its record names another GDS.
+# crosses undrawn, and must fail. So must the whole draw once its record names another GDS, or a DRC
+# check that failed.
 eco-drc-windows-selftest: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluster.gds
 	rm -rf $(ECO_SELFTEST)/one_window && mkdir -p $(ECO_SELFTEST)/one_window/drc
 	cp $(ECO_SIGNOFF)/drc/window0.gds $(ECO_SELFTEST)/one_window/drc/
@@ -240,12 +261,16 @@ eco-drc-windows-selftest: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluste
 	$(expect_failure) $(ECO_SELFTEST)/drc_windows_other.log 'was drawn on another GDS' \
 	  $(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< --gds $(ECO)/final/attn_cluster.gds \
 	  --draw other=$(ECO_SELFTEST)/other_layout/drc
+	rm -rf $(ECO_SELFTEST)/failed_draw && mkdir -p $(ECO_SELFTEST)/failed_draw
+	ln -s $(abspath $(ECO_SIGNOFF)/drc) $(ECO_SELFTEST)/failed_draw/drc
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["checks"]["drc"]["status"] = "fail"; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(ECO_SIGNOFF)/report.json $(ECO_SELFTEST)/failed_draw/report.json
+	$(expect_failure) $(ECO_SELFTEST)/drc_windows_failed.log 'the DRC check is fail, not pass' \
+	  $(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< --gds $(ECO)/final/attn_cluster.gds \
+	  --draw failed=$(ECO_SELFTEST)/failed_draw/drc
 
-# The revision's own checks ran within the grade's sign-off. The release draws DRC again and lists the
-# windows each draw took.
+# The revision's own checks and DRC draws ran within the grade's sign-off.
 eco-release: eco-handoff
-	$(MAKE) eco-drc
-	$(MAKE) eco-drc-windows
 	$(MAKE) release-record $(eco_files) RELEASE_LEVELS='attn_tile_1200 attn_cluster_1200_eco1'
 
 endif

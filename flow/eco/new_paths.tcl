@@ -9,11 +9,36 @@ set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]
 
-# the new flops' data and scan inputs, and the two read-data flops that the change rewires
-set flops [get_cells $::env(ECO_FLOPS)]
-set flop_inputs [get_pins -of_objects $flops -filter "direction == input && (name == D || name == SI)"]
-set read_data [get_pins -of_objects [get_cells {u_apb.apb_prdata[0]$_DFFE_PP_ u_apb.apb_prdata[1]$_DFFE_PP_}] -filter "direction == input && name == D"]
-set endpoints [concat $flop_inputs $read_data]
+# Every flop input that the spare map connects, its data or scan input, is an endpoint.
+set endpoints {}
+set map [open $::env(ECO_SPARES)]
+foreach line [split [read $map] \n] {
+  set fields [split [regsub -all {\s+} [string trim [lindex [split $line #] 0]] " "] " "]
+  if {[llength $fields] < 2} {
+    continue
+  }
+  set cell [get_cells -quiet [lindex $fields 0]]
+  if {$cell eq "" || ![string match SDF* [get_property $cell ref_name]]} {
+    continue
+  }
+  foreach connection [lrange $fields 1 end] {
+    set pin_name [lindex [split $connection =] 0]
+    if {$pin_name in {D SI}} {
+      lappend endpoints [get_pins -of_objects $cell -filter "name == $pin_name"]
+    }
+  }
+}
+close $map
+if {[llength $endpoints] == 0} {
+  error "the spare map connects no flop input"
+}
+foreach pin $endpoints {
+  foreach check {slack_max slack_min} {
+    if {![string is double -strict [get_property $pin $check]]} {
+      error "[get_full_name $pin] has no $check: the endpoint is not timed"
+    }
+  }
+}
 
 # one line an endpoint first, then each worst path in full
 set report $::env(ECO_REPORT)
@@ -23,7 +48,6 @@ foreach pin $endpoints {
   report_checks -path_delay max -to $pin -format full_clock_expanded >> $report
   report_checks -path_delay min -to $pin -format full_clock_expanded >> $report
 }
-report_checks -path_delay max -through [get_pins spare_12_nand_0/Y] -format full_clock_expanded >> $report
 report_checks -path_delay max -from [get_ports {apb_pwdata[1]}] -format full_clock_expanded >> $report
 report_checks -path_delay min -from [get_ports {apb_pwdata[1]}] -format full_clock_expanded >> $report
 
