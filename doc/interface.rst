@@ -289,9 +289,11 @@ outcome in ERROR is:
 =============================================== ============================================
 order error or NaN result beat                  outcome
 =============================================== ============================================
-before ``presetn`` falls                        cleared with ERROR
-while ``presetn`` is low, or in the eight       sets its bit or not, the order is free
-``pclk`` cycles after it rises
+more than eight ``pclk`` cycles before          cleared with ERROR
+``presetn`` falls
+in the eight ``pclk`` cycles before it falls,   sets its bit or not, the order is free
+while it is low, or in the eight cycles after
+it rises
 later                                           sets its bit within eight ``pclk`` cycles
 =============================================== ============================================
 

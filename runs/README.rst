@@ -246,9 +246,9 @@ tile's abstract views taken before routing, are estimates.
    * - ``grade_1200_rev2.rst``, layout
      - top, 1.2 GHz, revision 2
      - metal-only change on M2 to M4, scratch route
-     - +78.2 into the pending bit from ``m_result_tready``
+     - +76.3 into the held bit from ``m_result_tready``
      - 0
-     - +20.5 (FF, new logic)
+     - +23.4 (FF, new logic)
      - n/a
      - 0 (router)
      - 44 spares used, 88 nets rerouted, 0 cells added, moved or resized
