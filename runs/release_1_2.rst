@@ -1,24 +1,27 @@
 Release 1.2
 ===========
 
-``make release`` on a clean clone of commit ``12a6f3c``, with the locked limits beside it and an empty
+``make release`` on a clean clone of commit ``0a980de``, with the locked limits beside it and an empty
 build folder: both grades' layouts and views first (two jobs), then revision 2's layout and views from
 the 1.2 GHz grade's final database, then three jobs side by side at 8 threads each: the whole sign-off
 of each grade's tile and top under the release bars, revision 2's whole sign-off beside the 1.2 GHz
 grade's top, the project's own checks and their self-tests on the final files of both grades and of
-the revision, and the three hand-offs. Revision 2's DRC was then drawn again with seeds 1 to 5, five
-draws side by side at 3 threads each. It started at 01:02 and ended at 02:14 UTC on 2026-12-22 with
-exit status 0 (73 minutes on the 15 cores; user time 772 minutes).
+the revision, revision 2's DRC drawn again with seeds 1 to 5 (five draws side by side at 3 threads
+each), and the three hand-offs. It started at 02:53 and ended at 03:53 UTC on 2026-12-22 with exit
+status 0 (60 minutes on the 15 cores; user time 682 minutes).
 
-A first run of this release, on commit ``297a956`` the day before, also ended with exit status 0, in
-56 minutes, with the same five verdicts and the same figures. The release was run again because the
-commits after it added to what ``make release`` does: the DRC draws of revision 2 and their window
-table, revision 2's checks within the grade's sign-off with the paths and nets of its new logic, the
-scan check shifting each clock's chains with the other clock held, the revision's LEF compared with
-revision 1's and not only with the 1.0 GHz grade's, and the spare list counting a re-chained spare flop
-as free. Between the two runs no RTL, constraint, bench source, locked file or layout script of
-either grade changed. Revision 2's spare map changed in one comment, and its layout came out byte for
-byte as in the first run.
+This is the release's third run. The first, of commit ``297a956`` the day before, and the second, of
+commit ``12a6f3c``, also ended with exit status 0 (56 and 73 minutes), with the same five verdicts and
+the same figures. Each was run again because the commits after it added to what ``make release``
+does. The second run added the DRC draws of revision 2 and their window table, the revision's checks
+within the grade's sign-off with the paths and nets of its new logic, the scan check shifting each
+clock's chains with the other clock held, the revision's LEF compared with revision 1's and not only
+with the 1.0 GHz grade's, and the spare list counting a re-chained spare flop as free. The third moved
+the draws into the grade's sign-off, timed every flop input that the spare map connects, checked the
+spare map against the changed netlist, refused draws whose DRC check did not pass, and added the
+mirror case to the per-clock scan self-test. Between the runs no RTL, constraint, bench source, locked
+file or layout script of either grade changed. Revision 2's spare map changed in one comment, and its
+layout came out byte for byte as in the first run.
 
 What changed since release 1.1
 ------------------------------
@@ -73,7 +76,7 @@ record                           every recorded figure equal to ``runs/signoff.c
 ================================ ====================================================================
 
 The project's own checks on the revision's final files (``make eco-checks GRADE=1200`` within the
-release), every self-test failing as expected on its bad input (62 expected self-test failures in the
+release), every self-test failing as expected on its bad input (67 expected self-test failures in the
 log, for all levels, and no other):
 
 ================================ =====================================================================
@@ -94,7 +97,8 @@ tile links                       no top cell on 2,135 bits
 cell mix                         12,679 top cells, SLVT 12.30%, hold buffers 5.10% (revision 1's)
 LEF abstract                     outline, 561 pins, 559 signal and 3,006 supply shapes equal to
                                  revision 1's abstract
-new logic                        setup +76.3 ps at SS, hold +20.5 ps at FF (``make eco-paths``)
+new logic                        setup +76.3 ps at SS, hold +23.4 ps at FF, at the 8 flop inputs
+                                 that the spare map connects (``make eco-paths``)
 changed wiring                   88 nets, 1,221.5 um added, 114.3 um removed, none on V4 or above
 DRC windows                      20 of 20 windows that the changed wiring crosses drawn
 ================================ =====================================================================
@@ -107,7 +111,8 @@ record step found every handed-off file that sign-off read equal to the file it 
 (``build/release_1200_eco1/record.txt``). The tile's seven files are the 1.2 GHz grade's. The
 cluster's LEF holds the same lines as revision 1's in another order (the supply pins come first); its
 Liberty and SDC differ where ``apb_pwdata[1]`` is now read. The spare list marks the 44 spares in use.
-Every file is the first run's, except that list, which counted group 2's re-chained flop as used there.
+Every file is the first run's, except that list, which counted group 2's re-chained flop as used there,
+and the second and third runs gave the same 17 files byte for byte.
 
 .. code-block:: text
 
@@ -132,7 +137,8 @@ Every file is the first run's, except that list, which counted group 2's re-chai
 DRC draws
 ---------
 
-Beyond the release's default draw, ``make eco-drc`` drew the revision's DRC with seeds 1 to 5
+Beyond the release's default draw, ``make eco-drc`` within the 1.2 GHz grade's sign-off drew the
+revision's DRC with seeds 1 to 5
 (``--only drc --seed N``, each into its own folder), each with 0 violations, on the same GDS as the
 sign-off (the hand-off's ``attn_cluster.gds``, sha256 ``59aad9e8...``, which each draw's record names).
 Together with the default draw they took every one of the 20 windows that the changed wiring crosses,
@@ -152,6 +158,9 @@ What was not run or not met
   in the GDS.
 - In revision 2 the released read-mux gates that fed the read-data flops of bits 0 and 1 stay in place
   without loads.
+- Revision 2's bench takes a NaN beat within eight ``pclk`` cycles of a clear or an APB reset as free,
+  as the interface allows, and no bench run measures the 560 ``clk_core`` cycles between groups that
+  the interface gives the host (run record "Revision 2 of the 1.2 GHz grade", "What was not checked").
 - CI does not run the release. ``.ci/run`` on a clean clone of the same commit, with an empty home
-  folder, passed in 517 s on the otherwise idle machine, after the release. On the first run's commit
-  it had passed in 492 s.
+  folder, passed in 480 s on the otherwise idle machine, after the release. On the first and
+  second runs' commits it had passed in 492 and 517 s.
