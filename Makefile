@@ -297,7 +297,7 @@ ci:
 	$(MAKE) --keep-going -j 3 ci-steps
 
 ci-steps: bench-tile bench-top model-check place-tile equiv-tile early-tile early-top check-floorplan-tile \
-  check-floorplan-tile-fault place-top check-channels-top check-channels-top-fault ci-checks ci-grade bench-eco
+  check-floorplan-tile-fault place-top check-channels-top check-channels-top-fault ci-checks ci-grade ci-eco
 
 # The 1.2 GHz grade: the bench on its RTL and period at both levels, placement with the equivalence of the
 # placed tile, and the early sign-off of both levels, one after the other beside the 1.0 GHz grade's steps.
@@ -315,6 +315,11 @@ bench-grade:
 .PHONY: bench-eco
 bench-eco: eco-src
 	signoff run -j $(THREADS) $(ECO_CONFIG) --only lock,design,bench --out build/ci/cluster_1200_eco1_bench
+
+# then the clk_core cycles between groups in the revision's runs, once its copy is made
+.PHONY: ci-eco
+ci-eco: bench-eco
+	$(MAKE) --keep-going eco-group-gap eco-group-gap-selftest
 
 # ---------------------------------------------------------------- grades
 # Each target of the 1.2 GHz grade is the 1.0 GHz grade's name with -1200, as place-tile-1200 or

@@ -176,7 +176,8 @@ eco-checks:
 	$(MAKE) --keep-going checks check-scan-top check-cellmix-selftest check-tile-links-selftest \
 	  check-scan-selftest check-scan-clock-selftest check-grade-figures-selftest $(eco_checks)
 	$(MAKE) --keep-going check-flat check-flat-selftest $(eco_flat)
-	$(MAKE) --keep-going eco-compare eco-compare-selftest eco-drc-windows-selftest eco-paths eco-spares-selftest
+	$(MAKE) --keep-going eco-compare eco-compare-selftest eco-drc-windows-selftest eco-paths eco-spares-selftest \
+	  eco-group-gap eco-group-gap-selftest
 
 eco-views: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluster_spares.txt
 	$(MAKE) views-top $(eco_files)
@@ -268,6 +269,31 @@ eco-drc-windows-selftest: $(ECO)/final/attn_cluster.def $(ECO)/final/attn_cluste
 	$(expect_failure) $(ECO_SELFTEST)/drc_windows_failed.log 'the DRC check is fail, not pass' \
 	  $(KLAYOUT_PYTHON) -B flow/eco/drc_windows.py $(TOP)/final/attn_cluster.def $< --gds $(ECO)/final/attn_cluster.gds \
 	  --draw failed=$(ECO_SELFTEST)/failed_draw/drc
+
+# ---------------------------------------------------------------- the host's time between groups
+# The interface gives a host at least ECO_GAP_MIN clk_core cycles from a group's final result beat to
+# the next group's first, for the read and clear of ERROR.NAN. The check measures every group boundary
+# in the revision's bench runs, with a probe bound beside the unchanged bench.
+ECO_GAP_MIN := 560
+ECO_GAP_MODELS := $(CHECK_SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
+eco_group_gap = $(python_check) checks/group_gap.py $(ECO_DESIGN) --sim '$(check_sim)' --models $(ECO_GAP_MODELS)
+.PHONY: eco-group-gap eco-group-gap-selftest
+
+eco-group-gap: eco-src
+	$(eco_group_gap) --work $(ECO)/group_gap --min $(ECO_GAP_MIN)
+
+# A bar one cycle above the shortest gap that the runs show (610 cycles, groups of one block) must
+# fail, and so must runs without the probe, and a simulator that prints no bench verdict.
+eco-group-gap-selftest: eco-src
+	mkdir -p $(ECO_SELFTEST)
+	$(expect_failure) $(ECO_SELFTEST)/group_gap_bar.log "offered 610 clk_core cycles after the final beat, below the interface's 611" \
+	  $(eco_group_gap) --work $(ECO_SELFTEST)/group_gap_bar --min 611
+	printf '// no probe\n' > $(ECO_SELFTEST)/no_probe.sv
+	$(expect_failure) $(ECO_SELFTEST)/group_gap_no_probe.log '0 boundaries printed, the probe counted nothing' \
+	  $(eco_group_gap) --work $(ECO_SELFTEST)/group_gap_no_probe --min $(ECO_GAP_MIN) --probe $(ECO_SELFTEST)/no_probe.sv
+	$(expect_failure) $(ECO_SELFTEST)/group_gap_no_verdict.log 'exit 0, bench verdict missing' \
+	  $(python_check) checks/group_gap.py $(ECO_DESIGN) --sim echo --models $(ECO_GAP_MODELS) \
+	  --work $(ECO_SELFTEST)/group_gap_no_verdict --min $(ECO_GAP_MIN)
 
 # The revision's own checks and DRC draws ran within the grade's sign-off.
 eco-release: eco-handoff
