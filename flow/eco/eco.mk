@@ -282,8 +282,8 @@ eco_group_gap = $(python_check) checks/group_gap.py $(ECO_DESIGN) --sim '$(check
 eco-group-gap: eco-src
 	$(eco_group_gap) --work $(ECO)/group_gap --min $(ECO_GAP_MIN)
 
-# A bar one cycle above the shortest gap that the runs show (610 cycles, groups of one block) must
-# fail, and so must runs without the probe, and a simulator that prints no bench verdict.
+# A bar one cycle above the shortest gap that the runs show (610 cycles) must fail, and so must runs
+# without the probe, and a simulator that prints no bench verdict.
 eco-group-gap-selftest: eco-src
 	mkdir -p $(ECO_SELFTEST)
 	$(expect_failure) $(ECO_SELFTEST)/group_gap_bar.log "offered 610 clk_core cycles after the final beat, below the interface's 611" \
