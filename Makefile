@@ -33,6 +33,21 @@ TILE_DESIGN := designs/attn_tile$(GRADE_NAME).json
 TOP_DESIGN := $(if $(GRADE_NAME),designs/attn_cluster$(GRADE_NAME).json,design.json)
 TILE_CONFIG := signoff/attn_tile$(GRADE_NAME).toml
 TOP_CONFIG := signoff/attn_cluster$(GRADE_NAME).toml
+# derivative
+# kv256 is the 1.0 GHz cluster with each K/V buffer on one 256x256 SRAM: a top level of its own
+# (attn_cluster_kv256, build/attn_cluster_kv256) over the released 1.0 GHz tile, with its own design
+# file, constraints, column settings and sign-off configuration. TOP_LEVEL names the top's folders.
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),)
+TOP_LEVEL := attn_cluster$(GRADE_NAME)
+else ifeq ($(DERIVATIVE)-$(GRADE),kv256-1000)
+TOP_LEVEL := attn_cluster_kv256
+TOP_DESIGN := designs/$(TOP_LEVEL).json
+TOP_CONFIG := signoff/$(TOP_LEVEL).toml
+else
+$(error DERIVATIVE is empty, or kv256 with GRADE=1000)
+endif
+LEVEL_NAME := $(patsubst attn_cluster%,%,$(TOP_LEVEL))
 
 # Synthesis maps to RVT and LVT. The 1.0 GHz grade's layout keeps to these two, so the leakage target
 # (SLVT at most 25% of cells) holds there by construction. The 1.2 GHz grade's timing repair may also
@@ -263,7 +278,7 @@ early-tile: $(TILE)/3_place.def
 
 .PHONY: early-top
 early-top: place-top views-tile
-	signoff run -j $(THREADS) $(TOP_CONFIG) --early $(TOP)/3_place.def --out build/ci/cluster$(GRADE_NAME)_early
+	signoff run -j $(THREADS) $(TOP_CONFIG) --early $(TOP)/3_place.def --out build/ci/cluster$(LEVEL_NAME)_early
 
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the documents, drawn by OpenROAD from the DEF
@@ -279,7 +294,7 @@ doc/images/attn_tile$(GRADE_NAME).png: $(TILE_FINAL)/attn_tile.def flow/picture.
 bench-tile:
 	signoff run -j $(THREADS) $(TILE_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/tile$(GRADE_NAME)_bench
 bench-top:
-	signoff run -j $(THREADS) $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/cluster$(GRADE_NAME)_bench
+	signoff run -j $(THREADS) $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/cluster$(LEVEL_NAME)_bench
 
 # The model's own checks, and the committed vectors against their generator
 .PHONY: model-check
@@ -297,7 +312,8 @@ ci:
 	$(MAKE) --keep-going -j 3 ci-steps
 
 ci-steps: bench-tile bench-top model-check place-tile equiv-tile early-tile early-top check-floorplan-tile \
-  check-floorplan-tile-fault place-top check-channels-top check-channels-top-fault ci-checks ci-grade ci-eco
+  check-floorplan-tile-fault place-top check-channels-top check-channels-top-fault ci-checks ci-grade ci-eco \
+  ci-kv256
 
 # The 1.2 GHz grade: the bench on its RTL and period at both levels, placement with the equivalence of the
 # placed tile, and the early sign-off of both levels, one after the other beside the 1.0 GHz grade's steps.
@@ -321,11 +337,25 @@ bench-eco: eco-src
 ci-eco: bench-eco
 	$(MAKE) --keep-going eco-group-gap eco-group-gap-selftest
 
+# The 256x256 derivative: its constraints against their generator, the bench with coverage and mutants
+# on its RTL, its top through placement over the 1.0 GHz grade's tile, the early sign-off, and the
+# column, outline and channel checks with their self-tests, once the 1.0 GHz grade's top is placed.
+.PHONY: ci-kv256 ci-kv256-steps
+ci-kv256: place-top
+	$(MAKE) --keep-going ci-kv256-steps DERIVATIVE=kv256
+
+ci-kv256-steps: check-derived-sdc check-derived-sdc-selftest bench-top early-top check-channels-top \
+  check-channels-top-fault check-column check-column-selftest check-kv-enables check-kv-enables-selftest
+
 # ---------------------------------------------------------------- grades
 # Each target of the 1.2 GHz grade is the 1.0 GHz grade's name with -1200, as place-tile-1200 or
 # signoff-1200.
 %-1200: FORCE
 	$(MAKE) $* GRADE=1200
+
+# Each target of the 256x256 derivative is the 1.0 GHz grade's name with -kv256, as place-top-kv256.
+%-kv256: FORCE
+	$(MAKE) $* DERIVATIVE=kv256
 
 include checks/checks.mk
 include checks/flat/flat.mk
@@ -348,8 +378,11 @@ signoff-levels: signoff-top
 signoff-tile: final-tile views-tile
 	signoff run -j $(THREADS) $(TILE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)
 
-signoff-top: signoff-tile gds-top
-	signoff run -j $(THREADS) $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)
+# The derivative's top reads the released tile's run, which signoff-tile of the 1.0 GHz grade makes.
+signoff-top: $(if $(DERIVATIVE),final-tile views-tile,signoff-tile) gds-top
+	$(if $(DERIVATIVE),test -s $(SIGNOFF_OUT)/attn_tile/report.json || \
+	  { echo "signoff-top: the tile's sign-off run is missing; make signoff-tile first"; exit 1; })
+	signoff run -j $(THREADS) $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL)
 
 signoff-checks: signoff-top
 	$(MAKE) --keep-going checks check-scan-top check-selftest check-scan-clock-selftest \

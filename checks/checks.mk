@@ -10,7 +10,9 @@ TOP ?= build/attn_cluster
 TILE_VIEWS ?= $(TILE)/views
 TOP_NETLIST ?= $(TOP)/synth/attn_cluster.v
 
-CHECKS := build/checks$(GRADE_NAME)
+TOP_LEVEL ?= attn_cluster$(GRADE_NAME)
+LEVEL_NAME ?= $(GRADE_NAME)
+CHECKS := build/checks$(LEVEL_NAME)
 CHECK_SELFTEST := $(CHECKS)/selftest
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -26,8 +28,10 @@ CHECK_POWER_SOURCES ?= $(TOP)/power_sources.toml
 # Typical Liberty of all three threshold voltages gives the cell functions for simulation.
 CHECK_LIBERTY := $(foreach group,SIMPLE AO OA INVBUF SEQ,$(foreach vt,R L SL, \
   $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib*)))
-CHECK_SRAM_LEFS := $(CHECK_KIT)/lef/fakeram_256x128.lef $(CHECK_KIT)/lef/fakeram7_256x32.lef
-CHECK_SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+# SRAMs of the level: the released pair of 256x128 for each K/V buffer, or the derivative's 256x256
+SRAM_MACROS ?= fakeram_256x128 fakeram7_256x32
+CHECK_SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(CHECK_KIT)/lef/$(macro).lef)
+CHECK_SRAM_MODELS := $(foreach macro,$(SRAM_MACROS),tb/models/$(macro).sv)
 
 # RTL of the grade's design file
 CHECK_DESIGN ?= $(or $(TOP_DESIGN),design.json)
@@ -45,7 +49,9 @@ expect_failure = $(python_check) checks/expect_failure.py
   check-power-sources-selftest update-power-sources ci-power-sources
 
 checks: check-fourstate check-fourstate-netlist check-cellmix-tile check-cellmix-top check-tile-links \
-  check-scan-tile check-scan-top check-power-sources $(if $(GRADE_NAME),check-grade-figures check-utilization-tile)
+  check-scan-tile check-scan-top check-power-sources $(if $(GRADE_NAME)$(DERIVATIVE),check-grade-figures) \
+  $(if $(GRADE_NAME),check-utilization-tile) $(if $(DERIVATIVE),check-lef-derivative check-derived-sdc check-column \
+  check-kv-enables)
 
 # four-state reset
 check-fourstate:
@@ -112,7 +118,8 @@ ci-power-sources: pdn-top
 # self-tests, each on a bad input
 check-selftest: check-fourstate-selftest check-cellmix-selftest check-tile-links-selftest check-scan-selftest \
   check-power-sources-selftest check-lef-grades-selftest \
-  $(if $(GRADE_NAME),check-grade-figures-selftest check-utilization-tile-selftest)
+  $(if $(GRADE_NAME)$(DERIVATIVE),check-grade-figures-selftest) $(if $(GRADE_NAME),check-utilization-tile-selftest) \
+  $(if $(DERIVATIVE),check-derived-sdc-selftest check-column-selftest check-kv-enables-selftest)
 
 # The RTL copy loses the reset of the TLAST register, which then stays unknown while the port is idle.
 check-fourstate-selftest:
@@ -183,7 +190,13 @@ CHECK_LEF_TILE_GRADE ?= build/attn_tile_1200/views/attn_tile.lef
 CHECK_LEF_TOP_RELEASED ?= build/attn_cluster/views/attn_cluster.lef
 CHECK_LEF_TOP_GRADE ?= build/attn_cluster_1200/views/attn_cluster.lef
 
-.PHONY: check-lef-grades check-lef-grades-selftest
+.PHONY: check-lef-grades check-lef-grades-selftest check-lef-derivative
+
+# The derivative's top abstract against release 1.0's, pin for pin (the self-test above serves the same
+# comparison).
+CHECK_LEF_TOP_DERIVATIVE ?= $(TOP)/views/attn_cluster.lef
+check-lef-derivative:
+	$(python_check) checks/lef_compare.py $(CHECK_LEF_TOP_RELEASED) $(CHECK_LEF_TOP_DERIVATIVE) --macro attn_cluster
 
 check-lef-grades:
 	$(python_check) checks/lef_compare.py $(CHECK_LEF_TILE_RELEASED) $(CHECK_LEF_TILE_GRADE) --macro attn_tile
@@ -213,9 +226,9 @@ check-lef-grades-selftest:
 # clock arrival at the top's registers, at which the chip balances every cluster, stays within 10 ps of
 # release 1.0's at each corner, and the static drops of tile and top add up to at most release 1.0's
 # 1.31%, so that the chip grid keeps its share.
-CHECK_TOP_REPORT ?= $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)/report.json
+CHECK_TOP_REPORT ?= $(SIGNOFF_OUT)/$(TOP_LEVEL)/report.json
 CHECK_TILE_REPORT ?= $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)/report.json
-check_grade_limits = --period-ps $(CORE_PERIOD) --cycles 308 --energy-nj 28.3 --energy-margin-pct 10 \
+check_grade_limits = --period-ps $(CORE_PERIOD) --cycles 308 --energy-nj 28.3 --energy-margin-pct $(if $(DERIVATIVE),0,10) \
   --arrival-ps SS=525.7 TT=379.8 FF=296.7 --arrival-tolerance-ps 10 --tile-report $(CHECK_TILE_REPORT) \
   --drop-pct 1.31
 
@@ -264,3 +277,75 @@ check-utilization-tile-selftest:
 	$(expect_failure) $(CHECK_SELFTEST)/utilization_budget.log 'utilization [0-9.]+% is over the budget of 60%' \
 	  env CHECK_STAGE=final CHECK_DEF=$(CHECK_TILE_FINAL_DEF) TILE_GRADE_SETTINGS=$(CHECK_SELFTEST)/utilization_budget.tcl \
 	  $(PNR) flow/tile/check_floorplan.tcl
+
+# ---------------------------------------------------------------- the 256x256 derivative
+# Its constraints against their generator, and its placed column against release 1.0's placed top.
+CHECK_RELEASED_TOP_DEF ?= build/attn_cluster/3_place.def
+CHECK_COLUMN_DEF ?= $(CHECK_TOP_DEF)
+
+.PHONY: check-derived-sdc check-derived-sdc-selftest check-column check-column-selftest
+
+check-derived-sdc:
+	$(python_check) constraints/derive_kv256.py --check
+
+# A derived file with one line changed, and a released file whose SRAM derate names another macro, must
+# each fail.
+check-derived-sdc-selftest:
+	rm -rf $(CHECK_SELFTEST)/derived_sdc && mkdir -p $(CHECK_SELFTEST)/derived_sdc
+	cp constraints/attn_cluster_func.sdc constraints/attn_cluster_shift.sdc constraints/attn_cluster_kv256_func.sdc \
+	  constraints/attn_cluster_kv256_shift.sdc $(CHECK_SELFTEST)/derived_sdc/
+	$(python_check) constraints/derive_kv256.py --check --dir $(CHECK_SELFTEST)/derived_sdc
+	sed -i 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 5 /' $(CHECK_SELFTEST)/derived_sdc/attn_cluster_kv256_shift.sdc
+	$(expect_failure) $(CHECK_SELFTEST)/derived_sdc_edited.log 'attn_cluster_kv256_shift.sdc differs from what its generator writes' \
+	  $(python_check) constraints/derive_kv256.py --check --dir $(CHECK_SELFTEST)/derived_sdc
+	sed -i 's#\*/fakeram_256x128 #*/fakeram_256x64 #' $(CHECK_SELFTEST)/derived_sdc/attn_cluster_func.sdc
+	$(expect_failure) $(CHECK_SELFTEST)/derived_sdc_released.log 'func: expected the SRAM derate on' \
+	  $(python_check) constraints/derive_kv256.py --check --dir $(CHECK_SELFTEST)/derived_sdc
+
+check-column:
+	$(python_check) checks/column.py $(CHECK_COLUMN_DEF) $(CHECK_RELEASED_TOP_DEF)
+
+# Copies with buffer A's SRAM one site east, with it facing west, and with a port one M4 track north
+# must each fail.
+check-column-selftest:
+	mkdir -p $(CHECK_SELFTEST)
+	awk '/^ *- u_buffer_a\.u_row\.u_macro fakeram7_256x256 / { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } \
+	  { print }' $(CHECK_COLUMN_DEF) > $(CHECK_SELFTEST)/column_off_grid.def
+	! cmp -s $(CHECK_COLUMN_DEF) $(CHECK_SELFTEST)/column_off_grid.def
+	$(expect_failure) $(CHECK_SELFTEST)/column_off_grid.log 'u_buffer_a.u_row.u_macro at .*: off the' \
+	  $(python_check) checks/column.py $(CHECK_SELFTEST)/column_off_grid.def $(CHECK_RELEASED_TOP_DEF)
+	sed '/^ *- u_buffer_a\.u_row\.u_macro fakeram7_256x256 /s/ FN ;$$/ N ;/' \
+	  $(CHECK_COLUMN_DEF) > $(CHECK_SELFTEST)/column_facing_west.def
+	! cmp -s $(CHECK_COLUMN_DEF) $(CHECK_SELFTEST)/column_facing_west.def
+	$(expect_failure) $(CHECK_SELFTEST)/column_facing_west.log 'u_buffer_a.u_row.u_macro at .*: its pins do not face east' \
+	  $(python_check) checks/column.py $(CHECK_SELFTEST)/column_facing_west.def $(CHECK_RELEASED_TOP_DEF)
+	awk '/^ *- s_load_tdata\[5\] / { pin = 1 } \
+	  pin && /(PLACED|FIXED) \(/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 2) += 48; break }; pin = 0 } \
+	  { print }' $(CHECK_COLUMN_DEF) > $(CHECK_SELFTEST)/column_moved_port.def
+	! cmp -s $(CHECK_COLUMN_DEF) $(CHECK_SELFTEST)/column_moved_port.def
+	$(expect_failure) $(CHECK_SELFTEST)/column_moved_port.log '1 ports placed otherwise: s_load_tdata\[5\]' \
+	  $(python_check) checks/column.py $(CHECK_SELFTEST)/column_moved_port.def $(CHECK_RELEASED_TOP_DEF)
+
+# The K/V SRAMs' chip-enable cycles per block on the workload, release 1.0's pair against the derivative.
+CHECK_BENCH_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
+check_kv_enables = $(python_check) checks/kv_enables.py --released design.json --sim '$(check_sim)' \
+  --released-models tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv $(CHECK_BENCH_MODELS) \
+  --derivative-models tb/models/fakeram7_256x256.sv tb/models/fakeram7_256x32.sv $(CHECK_BENCH_MODELS)
+
+.PHONY: check-kv-enables check-kv-enables-selftest
+check-kv-enables:
+	$(check_kv_enables) --derivative designs/attn_cluster_kv256.json --work $(CHECKS)/kv_enables
+
+# A copy of the derivative's buffer that enables its SRAM on the high-half beat as well must fail: the
+# bench passes on it, since the high half still comes from the register.
+check-kv-enables-selftest:
+	rm -rf $(CHECK_SELFTEST)/kv_enables && mkdir -p $(CHECK_SELFTEST)/kv_enables
+	sed 's/\.chip_enable  (write_enable || read_low),/.chip_enable  (write_enable || read_enable),/' \
+	  rtl/kv256/attn_kv_buffer.sv > $(CHECK_SELFTEST)/kv_enables/attn_kv_buffer.sv
+	! cmp -s rtl/kv256/attn_kv_buffer.sv $(CHECK_SELFTEST)/kv_enables/attn_kv_buffer.sv
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] if f == "rtl/kv256/attn_kv_buffer.sv" else f for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"))' designs/attn_cluster_kv256.json \
+	  $(CHECK_SELFTEST)/kv_enables/attn_kv_buffer.sv $(CHECK_SELFTEST)/kv_enables/design.json
+	$(expect_failure) $(CHECK_SELFTEST)/kv_enables.log 'FAIL, the derivative reads 65536 bits a block, the released pair 32768' \
+	  $(check_kv_enables) --derivative $(CHECK_SELFTEST)/kv_enables/design.json --work $(CHECK_SELFTEST)/kv_enables/runs

@@ -1,7 +1,7 @@
 # Hand-off to chip integration and the release, included at the end of the Makefile
 
-HANDOFF ?= build/handoff$(GRADE_NAME)
-RELEASE ?= build/release$(GRADE_NAME)
+HANDOFF ?= build/handoff$(LEVEL_NAME)
+RELEASE ?= build/release$(LEVEL_NAME)
 TOP_FINAL := $(TOP)/final
 TOP_VIEWS ?= $(TOP)/views
 TIMER ?= sta -no_splash -exit
@@ -11,7 +11,7 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 # ---------------------------------------------------------------- cluster views
 # The cluster's own abstract, Liberty and SDC, for a chip that places 32 clusters. Every view is
 # written from the routed database, or its DEF, and the SPEF that the finish stage wrote.
-top_view_env = IN_DB=$(TOP_FINAL)/attn_cluster.odb IN_SPEF=$(TOP_FINAL)/attn_cluster.spef
+top_view_env = IN_DB=$(TOP_FINAL)/attn_cluster.odb IN_SPEF=$(TOP_FINAL)/attn_cluster.spef SRAM_MACROS='$(SRAM_MACROS)'
 top_view_libs = $(LIBS_$(call upper,$(1))) $(SRAM_LIBS) $(TILE_VIEWS)/attn_tile_$(1).lib
 
 .PHONY: views-top
@@ -48,11 +48,14 @@ sdc_reads = CLUSTER_LIBS_SLOW='$(call top_view_libs,ss)' CLUSTER_LIBS_FAST='$(ca
   IN_SPEF=$(TOP_FINAL)/attn_cluster.spef $(TIMER) flow/cluster/sdc_reads.tcl
 sdc_figures = grep -E '^(Warning: There are|tns|wns|worst slack)' $(1)
 
-$(TOP_VIEWS)/attn_cluster_%.sdc: $(TOP_VIEWS)/views.stamp constraints/attn_cluster_%.sdc
+# The level's constraints of each mode: constraints/attn_cluster_MODE.sdc, or the derivative's own.
+TOP_SDC_BASE := $(TOP_SDC:_func.sdc=)
+
+$(TOP_VIEWS)/attn_cluster_%.sdc: $(TOP_VIEWS)/views.stamp $(TOP_SDC_BASE)_%.sdc
 	mkdir -p $(TOP_VIEWS)/logs
 	IN_DEF=$(TOP_FINAL)/attn_cluster.def IN_SPEF=$(TOP_FINAL)/attn_cluster.spef CLUSTER_LEFS='$(TOP_LEFS)' \
 	  CLUSTER_LIBS_SLOW='$(call top_view_libs,ss)' CLUSTER_LIBS_FAST='$(call top_view_libs,ff)' \
-	  MODE_SDC=constraints/attn_cluster_$*.sdc OUT_SDC=$@.part \
+	  MODE_SDC=$(TOP_SDC_BASE)_$*.sdc OUT_SDC=$@.part \
 	  $(OPENROAD) flow/cluster/write_sdc.tcl > $(TOP_VIEWS)/logs/write_sdc_$*.log 2>&1 \
 	  || { tail -5 $(TOP_VIEWS)/logs/write_sdc_$*.log; exit 1; }
 	if grep -nE 'at_mean_arrival|mean_clock_arrival|clock_arrival|sdc\.tcl|^ *source ' $@.part; then \
@@ -61,7 +64,7 @@ $(TOP_VIEWS)/attn_cluster_%.sdc: $(TOP_VIEWS)/views.stamp constraints/attn_clust
 	grep -q '^sdc: read$$' $(TOP_VIEWS)/logs/sdc_reads_$*.log
 	if sed -n '/^sdc: reading/,/^sdc: read$$/p' $(TOP_VIEWS)/logs/sdc_reads_$*.log | grep -E 'Warning|Error'; then \
 	  echo "$@: the timer did not read it cleanly"; exit 1; fi
-	IN_SDC=constraints/attn_cluster_$*.sdc AFTER_TREE=1 $(sdc_reads) > $(TOP_VIEWS)/logs/sdc_source_$*.log 2>&1
+	IN_SDC=$(TOP_SDC_BASE)_$*.sdc AFTER_TREE=1 $(sdc_reads) > $(TOP_VIEWS)/logs/sdc_source_$*.log 2>&1
 	diff <($(call sdc_figures,$(TOP_VIEWS)/logs/sdc_source_$*.log)) \
 	  <($(call sdc_figures,$(TOP_VIEWS)/logs/sdc_reads_$*.log))
 	$(call sdc_figures,$(TOP_VIEWS)/logs/sdc_reads_$*.log)
@@ -76,12 +79,15 @@ HANDOFF_FILES := $(TILE_VIEWS)/attn_tile.lef $(TILE_VIEWS)/attn_tile_ss.lib $(TI
   $(TOP_FINAL)/attn_cluster.gds $(TOP_FINAL)/attn_cluster.v $(TOP_FINAL)/attn_cluster.spef \
   $(TOP_VIEWS)/attn_cluster_func.sdc $(TOP_VIEWS)/attn_cluster_shift.sdc $(TOP_VIEWS)/attn_cluster.lef \
   $(TOP_VIEWS)/attn_cluster_ss.lib $(TOP_VIEWS)/attn_cluster_ff.lib
-# The 1.2 GHz grade's layouts carry spare cells, listed by instance, cell and place.
-HANDOFF_FILES += $(if $(GRADE_NAME),$(TILE_FINAL)/attn_tile_spares.txt $(TOP_FINAL)/attn_cluster_spares.txt)
+# The 1.2 GHz grade's layouts carry spare cells, listed by instance, cell and place, and so does the
+# derivative's top (its tile is release 1.0's, which has none).
+HANDOFF_FILES += $(if $(GRADE_NAME),$(TILE_FINAL)/attn_tile_spares.txt) \
+  $(if $(GRADE_NAME)$(DERIVATIVE),$(TOP_FINAL)/attn_cluster_spares.txt)
 
-# The 1.2 GHz grade's LEF abstracts must equal the 1.0 GHz grade's, pin for pin.
+# The 1.2 GHz grade's LEF abstracts must equal the 1.0 GHz grade's, pin for pin, and the derivative's
+# top abstract release 1.0's.
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) $(if $(GRADE_NAME),check-lef-grades)
+handoff: $(HANDOFF_FILES) $(if $(GRADE_NAME),check-lef-grades) $(if $(DERIVATIVE),check-lef-derivative)
 	rm -rf $(HANDOFF).part
 	mkdir -p $(HANDOFF).part
 	cp $(HANDOFF_FILES) $(HANDOFF).part/
@@ -99,12 +105,15 @@ handoff: $(HANDOFF_FILES) $(if $(GRADE_NAME),check-lef-grades)
 # come first, since the 1.2 GHz grade's hand-off compares its abstracts with the 1.0 GHz grade's.
 .PHONY: release release-layout release-grade release-record
 # Revision 2 of the 1.2 GHz grade is changed from that grade's layout, signs off within the grade's
-# sign-off after its tile, and has its own hand-off and record; three jobs run at a time here.
+# sign-off after its tile, and has its own hand-off and record; three jobs run at a time here. The
+# 256x256 derivative's top is laid out over the 1.0 GHz grade's tile beside revision 2's views, and
+# signs off last, since its levels check reads the tile's release run.
 release:
 	git diff --quiet HEAD || { git status --short --untracked-files=no; echo "release: the checkout has changes"; exit 1; }
 	$(MAKE) -j2 release-layout release-layout-1200
-	$(MAKE) eco-views
+	$(MAKE) -j2 eco-views release-layout-kv256
 	$(MAKE) -j3 release-grade release-grade-1200
+	$(MAKE) release-grade-kv256
 
 release-layout: final-tile views-tile gds-top views-top
 
@@ -114,7 +123,7 @@ release-grade:
 	$(MAKE) release-record
 	$(if $(GRADE_NAME),$(MAKE) eco-release)
 
-RELEASE_LEVELS ?= attn_tile$(GRADE_NAME) attn_cluster$(GRADE_NAME)
+RELEASE_LEVELS ?= attn_tile$(GRADE_NAME) $(TOP_LEVEL)
 release-record:
 	python3 -B flow/release_record.py --signoff $(SIGNOFF_OUT) --handoff $(HANDOFF) --out $(RELEASE) \
 	  --files $(HANDOFF_FILES) -- $(RELEASE_LEVELS)

@@ -31,8 +31,12 @@ foreach memory [get_cells -quiet * -filter "ref_name =~ fakeram*"] {
   dict set sinks [get_full_name $pin] $pin
   incr memories
 }
-if {$memories != 8} {
-  puts "clock_tree: expected eight SRAMs, found $memories"
+set expected_memories 8
+if {[info exists ::env(FLAT_SRAM_COUNT)]} {
+  set expected_memories $::env(FLAT_SRAM_COUNT)
+}
+if {$memories != $expected_memories} {
+  puts "clock_tree: expected $expected_memories SRAMs, found $memories"
   exit 1
 }
 

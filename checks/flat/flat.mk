@@ -4,9 +4,13 @@
 TILE ?= build/attn_tile
 TOP ?= build/attn_cluster
 TILE_VIEWS ?= $(TILE)/views
-FLAT := build/flat$(GRADE_NAME)
-FLAT_SDC ?= constraints/attn_cluster_func.sdc
+TOP_LEVEL ?= attn_cluster$(GRADE_NAME)
+LEVEL_NAME ?= $(GRADE_NAME)
+FLAT := build/flat$(LEVEL_NAME)
+FLAT_SDC ?= $(or $(TOP_SDC),constraints/attn_cluster_func.sdc)
 FLAT_SRAM_LIBS ?= $(SRAM_LIBS)
+# SRAMs that the clock check must find: eight released, six in the derivative
+FLAT_SRAM_COUNT ?= $(if $(DERIVATIVE),6,8)
 FLAT_POWER_CORNER ?= TT
 FLAT_IDLE_LIMIT_PCT ?= 15
 
@@ -23,11 +27,11 @@ expect_failure ?= $(python_check) checks/expect_failure.py
 FLAT_STAGE ?= placed
 SIGNOFF_OUT ?= build/signoff
 ifeq ($(FLAT_STAGE),final)
-FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)/layout/final.v
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_LEVEL)/layout/final.v
 FLAT_TILE_NETLIST ?= $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)/layout/final.v
-FLAT_TOP_SPEF_SS ?= $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)/parasitics/SS.spef
-FLAT_TOP_SPEF_TT ?= $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)/parasitics/TT.spef
-FLAT_TOP_SPEF_FF ?= $(SIGNOFF_OUT)/attn_cluster$(GRADE_NAME)/parasitics/FF.spef
+FLAT_TOP_SPEF_SS ?= $(SIGNOFF_OUT)/$(TOP_LEVEL)/parasitics/SS.spef
+FLAT_TOP_SPEF_TT ?= $(SIGNOFF_OUT)/$(TOP_LEVEL)/parasitics/TT.spef
+FLAT_TOP_SPEF_FF ?= $(SIGNOFF_OUT)/$(TOP_LEVEL)/parasitics/FF.spef
 FLAT_TILE_SPEF_SS ?= $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)/parasitics/SS.spef
 FLAT_TILE_SPEF_TT ?= $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)/parasitics/TT.spef
 FLAT_TILE_SPEF_FF ?= $(SIGNOFF_OUT)/attn_tile$(GRADE_NAME)/parasitics/FF.spef
@@ -50,7 +54,8 @@ endif
 flat_env = FLAT_LIBS='$(LIBS_$(1)) $(FLAT_SRAM_LIBS)' FLAT_CORNER=$(1) \
   FLAT_TOP_NETLIST=$(or $(strip $(2)),$(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(or $(strip $(3)),$(FLAT_TOP_SPEF_$(1))) \
   FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(1)) FLAT_SDC=$(FLAT_SDC) \
-  FLAT_CLOCKS=$(or $(strip $(4)),$(FLAT_CLOCKS)) FLAT_REPORTS=$(FLAT)/reports FLAT_NOTE='$(FLAT_NOTE)'
+  FLAT_CLOCKS=$(or $(strip $(4)),$(FLAT_CLOCKS)) FLAT_REPORTS=$(FLAT)/reports FLAT_NOTE='$(FLAT_NOTE)' \
+  FLAT_SRAM_COUNT=$(FLAT_SRAM_COUNT)
 
 # The workload runs from the grade's design file, at the grade's period.
 FLAT_DESIGN ?= $(or $(TOP_DESIGN),design.json)
@@ -109,7 +114,7 @@ flat-activity: flat-inputs
 	$(python_check) checks/flat/activity.py --sim '$(FLAT_SIMULATE)' \
 	  --work $(FLAT)/activity $(if $(GRADE_NAME),--plusargs '+test=workload +case=workload +period_ns=$(flat_period_ns)') \
 	  --netlist $(FLAT_TOP_NETLIST) --netlist $(FLAT_TILE_NETLIST) $(addprefix --liberty ,$(flat_liberty)) \
-	  $(addprefix --source ,rtl/attn_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv $(flat_bench))
+	  $(addprefix --source ,rtl/attn_pkg.sv $(CHECK_SRAM_MODELS) $(flat_bench))
 
 check-flat-power: flat-activity
 	for window in load idle; do \

@@ -1,7 +1,8 @@
 # attn_cluster stages, included by the Makefile
 
-TOP := build/attn_cluster$(GRADE_NAME)
-TOP_SDC := constraints/attn_cluster_func.sdc
+TOP := build/$(TOP_LEVEL)
+# The derivative has constraints of its own, generated from the released ones with its SRAM derate.
+TOP_SDC := constraints/$(if $(DERIVATIVE),$(TOP_LEVEL),attn_cluster)_func.sdc
 TOP_RTL ?= $(or $(call rtl_files,$(TOP_DESIGN)),rtl/attn_pkg.sv $(filter-out rtl/attn_pkg.sv,$(wildcard rtl/*.sv)))
 TOP_NETLIST := $(TOP)/synth/attn_cluster.v
 # The tile's released views, unless another set is named for a trial
@@ -9,12 +10,14 @@ TOP_TILE_VIEWS ?= $(TILE_VIEWS)
 TILE_LEF := $(TOP_TILE_VIEWS)/attn_tile.lef
 TILE_LIB_SS := $(TOP_TILE_VIEWS)/attn_tile_ss.lib
 TILE_LIB_FF := $(TOP_TILE_VIEWS)/attn_tile_ff.lib
-SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
-TOP_SHIFT_SDC := constraints/attn_cluster_shift.sdc
-# The 1.2 GHz grade's own settings, which the stages source after their own
-CLUSTER_GRADE_SETTINGS := $(wildcard flow/cluster/grade$(GRADE_NAME).tcl)
-CLUSTER_GRADE_FILES := $(CLUSTER_GRADE_SETTINGS) $(if $(GRADE_NAME),flow/spares.tcl)
+# SRAM macros of the level: the derivative holds each K/V buffer in one 256x256 in place of two 256x128.
+SRAM_MACROS := $(if $(DERIVATIVE),fakeram7_256x256,fakeram_256x128) fakeram7_256x32
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(LIB_DIR)/$(macro).lib)
+TOP_SHIFT_SDC := $(TOP_SDC:_func.sdc=_shift.sdc)
+# The 1.2 GHz grade's or the derivative's own settings, which the stages source after their own
+CLUSTER_GRADE_SETTINGS := $(if $(DERIVATIVE),flow/cluster/$(DERIVATIVE).tcl,$(wildcard flow/cluster/grade$(GRADE_NAME).tcl))
+CLUSTER_GRADE_FILES := $(CLUSTER_GRADE_SETTINGS) $(if $(GRADE_NAME)$(DERIVATIVE),flow/spares.tcl)
 top_env = CLUSTER_GRADE_SETTINGS=$(CLUSTER_GRADE_SETTINGS) CLUSTER_OUT=$(TOP) CLUSTER_SDC=$(TOP_SDC) CLUSTER_SHIFT_SDC=$(TOP_SHIFT_SDC) CLUSTER_NETLIST=$(TOP_NETLIST) \
   CLUSTER_LEFS='$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) $(TILE_LEF)' \
   CLUSTER_LIBS_SLOW='$(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS)' \
@@ -32,7 +35,7 @@ grt-top: $(TOP)/5_1_grt.def
 route-top: $(TOP)/5_2_route.def
 final-top: $(TOP)/final/attn_cluster.def
 gds-top: $(TOP)/final/attn_cluster.gds
-picture-top: doc/images/attn_cluster$(GRADE_NAME).png
+picture-top: doc/images/$(TOP_LEVEL).png
 
 # synthesis, with each tile a black box timed by its placed view
 $(TOP)/synth/stamp: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TILE_LIB_SS) FORCE
@@ -43,7 +46,8 @@ $(TOP_NETLIST): $(TOP)/synth/stamp
 	grep -h '^Note: \[FLOW-040\]' $(@D)/synth.log
 
 # floorplan: die from the tile and SRAM views, macros, taps, root gates, ties, pins and scan flops
-$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(TILE_LEF) flow/cluster/floorplan.tcl flow/cluster/scan.tcl $(TOP_SDC) FORCE
+$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(TILE_LEF) flow/cluster/floorplan.tcl flow/cluster/scan.tcl $(TOP_SDC) \
+  $(CLUSTER_GRADE_FILES) FORCE
 	$(call stamp,$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) $(LIBS_SS))
 
 $(TOP)/1_floorplan.odb: $(TOP)/floorplan.stamp
@@ -70,7 +74,8 @@ $(TOP)/3_place.def: $(TOP)/place.stamp
 $(TOP)/3_place.odb: $(TOP)/3_place.def
 
 # clock trees, the trunk to the root gates, and timing repair at both corners
-$(TOP)/cts.stamp: $(TOP)/3_place.odb flow/cluster/cts.tcl flow/cluster/clock_figures.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE_LIB_SS) $(TILE_LIB_FF) FORCE
+$(TOP)/cts.stamp: $(TOP)/3_place.odb flow/cluster/cts.tcl flow/cluster/clock_figures.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE_LIB_SS) $(TILE_LIB_FF) \
+  $(CLUSTER_GRADE_FILES) FORCE
 	$(call stamp,$(LIBS_SS) $(LIBS_FF) $(SRAM_LIBS) $(DONT_USE))
 
 $(TOP)/4_cts.def: $(TOP)/cts.stamp
@@ -139,7 +144,7 @@ $(TOP)/final/attn_cluster.gds: $(TOP)/final/attn_cluster.def $(TILE_GDS) flow/st
 	tail -1 $(TOP)/logs/6_gds.log
 
 # picture of the routed top for the documents
-doc/images/attn_cluster$(GRADE_NAME).png: $(TOP)/final/attn_cluster.def flow/cluster/picture.tcl
+doc/images/$(TOP_LEVEL).png: $(TOP)/final/attn_cluster.def flow/cluster/picture.tcl
 	mkdir -p $(@D)
 	CLUSTER_LEFS='$(TOP_LEFS)' PICTURE_DEF=$< PICTURE_WIDTH=800 PICTURE_OUT=$@ \
 	  $(DRAW) flow/cluster/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail $(TOP)/logs/picture.log; exit 1; }

@@ -103,6 +103,10 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="macro LEF, for the outlines")
     parser.add_argument("--gcell", type=float, default=0.57, help="gcell size of the global route, um")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--x-range", type=float, nargs=2, metavar=("WEST", "EAST"),
+                        help="draw only this part of the die, um (the figures still cover all of it)")
+    parser.add_argument("--layer", action="append", choices=LAYERS,
+                        help="draw the demand of these layers only (the figures still cover all)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -113,9 +117,14 @@ def main():
     capacity = {layer: args.gcell / pitches[layer] for layer in LAYERS}
 
     worst = defaultdict(float)
+    drawn = defaultdict(float)
     for (layer, column, row), tracks in demand.items():
         worst[column, row] = max(worst[column, row], tracks / capacity[layer])
+        if not args.layer or layer in args.layer:
+            drawn[column, row] = max(drawn[column, row], tracks / capacity[layer])
 
+    if args.x_range:
+        die = [args.x_range[0], die[1], args.x_range[1], die[3]]
     die_width = die[2] - die[0]
     die_height = die[3] - die[1]
     scale = args.width / die_width
@@ -127,7 +136,7 @@ def main():
             for px in range(int((macro_x - die[0]) * scale), int((macro_x - die[0] + macro_width) * scale)):
                 if 0 <= px < width and 0 <= py < height:
                     pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = bytes((60, 60, 60))
-    for (column, row), ratio in worst.items():
+    for (column, row), ratio in drawn.items():
         x0 = int((column * args.gcell - die[0]) * scale)
         x1 = max(x0 + 1, int(((column + 1) * args.gcell - die[0]) * scale))
         y1 = int((die[3] - row * args.gcell) * scale)

@@ -2,6 +2,12 @@
 
 source [file join [file dirname [info script]] clock_figures.tcl]
 
+# SRAMs of the column, unless the level's settings give another count
+set sram_count 8
+if {[info exists ::env(CLUSTER_GRADE_SETTINGS)] && $::env(CLUSTER_GRADE_SETTINGS) ne ""} {
+  source $::env(CLUSTER_GRADE_SETTINGS)
+}
+
 define_corners slow fast
 foreach lib $::env(CLUSTER_LIBS_SLOW) {
   read_liberty -corner slow $lib
@@ -91,8 +97,8 @@ foreach inst [$block getInsts] {
     lappend root_gates $inst
   }
 }
-if {[llength $srams] != 8 || [llength $root_gates] != 8} {
-  error "cts: found [llength $srams] SRAMs and [llength $root_gates] root gates, expected 8 of each"
+if {[llength $srams] != $sram_count || [llength $root_gates] != 8} {
+  error "cts: found [llength $srams] SRAMs and [llength $root_gates] root gates, expected $sram_count and 8"
 }
 
 # register and APB trees

@@ -65,6 +65,13 @@ proc instance {pattern cell} {
   return [lindex $found 0]
 }
 
+# level settings
+# A derivative's settings may give a column of its own, by the procedures column_plan and
+# column_place_kv; without them the column below is the released one.
+if {[info exists ::env(CLUSTER_GRADE_SETTINGS)] && $::env(CLUSTER_GRADE_SETTINGS) ne ""} {
+  source $::env(CLUSTER_GRADE_SETTINGS)
+}
+
 # sizes from the views
 # Everything below is in database units. The grid for a macro's corner is the least common multiple of
 # the site and the track pitch, so that its pins stay on the tracks of the top.
@@ -80,9 +87,6 @@ set y_grid [lcm $row_height $m4_pitch]
 set tile_master [$db findMaster attn_tile]
 set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
-set kv_master [$db findMaster fakeram_256x128]
-set kv_width [$kv_master getWidth]
-set kv_height [$kv_master getHeight]
 set small_master [$db findMaster fakeram7_256x32]
 set small_width [$small_master getWidth]
 set small_height [$small_master getHeight]
@@ -98,58 +102,70 @@ set channel [expr {$tile_pitch - $tile_width}]
 set row0_y [floor_to [expr {$tile_height + $channel_limit}] $y_grid]
 set die_height [ceil_to [expr {$row0_y + $tile_height}] $row_height]
 
-if {2 * ($kv_height + 2 * $halo_y) > $die_height} {
-  error "floorplan: two K/V SRAMs with halos ([microns [expr {2 * ($kv_height + 2 * $halo_y)}]] um) do not fit the die height of [microns $die_height] um"
-}
-if {2 * $small_height > $kv_height} {
-  error "floorplan: two 256x32 SRAMs are taller than one 256x128"
-}
+if {[info commands column_plan] ne ""} {
+  column_plan
+} else {
+  set kv_master [$db findMaster fakeram_256x128]
+  set kv_width [$kv_master getWidth]
+  set kv_height [$kv_master getHeight]
 
-# column
-# The column holds, west to east, the port strip, buffer SRAM turned to the east, the logic channel of
-# the pair, the other buffer SRAM facing west, the small SRAMs facing east, and the sequencer and
-# collector strip next to the tiles. The three logic strips share one width, the least that keeps the
-# cells, with scan flops in place of plain ones, to column_utilization of the free area. Taps and the
-# ends of the many short rows take roughly another tenth.
-set column_utilization 0.40
-set scan_growth [expr {[[$db findMaster SDFHx1_ASAP7_75t_R] getWidth] - [[$db findMaster DFFHQNx1_ASAP7_75t_R] getWidth]}]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
+  if {2 * ($kv_height + 2 * $halo_y) > $die_height} {
+    error "floorplan: two K/V SRAMs with halos ([microns [expr {2 * ($kv_height + 2 * $halo_y)}]] um) do not fit the die height of [microns $die_height] um"
   }
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-  if {[regexp {^DFF[HL]QN} [$master getName]]} {
-    set cell_area [expr {$cell_area + double($scan_growth) * [$master getHeight]}]
+  if {2 * $small_height > $kv_height} {
+    error "floorplan: two 256x32 SRAMs are taller than one 256x128"
   }
+
+  # column
+  # The column holds, west to east, the port strip, buffer SRAM turned to the east, the logic channel of
+  # the pair, the other buffer SRAM facing west, the small SRAMs facing east, and the sequencer and
+  # collector strip next to the tiles. The three logic strips share one width, the least that keeps the
+  # cells, with scan flops in place of plain ones, to column_utilization of the free area. Taps and the
+  # ends of the many short rows take roughly another tenth.
+  set column_utilization 0.40
+  set scan_growth [expr {[[$db findMaster SDFHx1_ASAP7_75t_R] getWidth] - [[$db findMaster DFFHQNx1_ASAP7_75t_R] getWidth]}]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[regexp {^DFF[HL]QN} [$master getName]]} {
+      set cell_area [expr {$cell_area + double($scan_growth) * [$master getHeight]}]
+    }
+  }
+
+  # West edges of the SRAM columns and of the tiles, for a given strip width.
+  proc column_layout {strip} {
+    set kv_west $strip
+    set kv_east [ceil_to [expr {$kv_west + $::kv_width + $strip}] $::x_grid]
+    set small [ceil_to [expr {$kv_east + $::kv_width + $::halo_x}] $::x_grid]
+    set tiles [ceil_to [expr {$small + $::small_width + $strip}] $::x_grid]
+    return [list $kv_west $kv_east $small $tiles]
+  }
+
+  proc free_area {strip} {
+    set kv [expr {($::kv_width + 2.0 * $::halo_x) * ($::kv_height + 2.0 * $::halo_y)}]
+    set small [expr {($::small_width + $::halo_x) * (2.0 * $::small_height + 2.0 * $::halo_y)}]
+    set tile_halos [expr {2.0 * $::tile_height * $::halo_x}]
+    return [expr {double([lindex [column_layout $strip] 3]) * $::die_height - 4 * $kv - 2 * $small - $tile_halos}]
+  }
+
+  set strip [ceil_to [expr {2 * $halo_x + [units 3.0]}] $x_grid]
+  while {$cell_area / [free_area $strip] > $column_utilization} {
+    incr strip $x_grid
+  }
+
+  lassign [column_layout $strip] kv_west_x kv_east_x small_x column_width
+
+  set north_y [floor_to [expr {$die_height - $halo_y - $kv_height}] $y_grid]
+  set south_y [ceil_to $halo_y $y_grid]
+
+  puts [format "floorplan: cells %.1f um2 with scan flops, column %.3f um wide with logic strips of %.3f um, %.1f%% of %.1f um2" \
+    [expr {$cell_area / $dbu / $dbu}] [microns $column_width] [microns $strip] \
+    [expr {100.0 * $cell_area / [free_area $strip]}] [expr {[free_area $strip] / $dbu / $dbu}]]
 }
-
-# West edges of the SRAM columns and of the tiles, for a given strip width.
-proc column_layout {strip} {
-  set kv_west $strip
-  set kv_east [ceil_to [expr {$kv_west + $::kv_width + $strip}] $::x_grid]
-  set small [ceil_to [expr {$kv_east + $::kv_width + $::halo_x}] $::x_grid]
-  set tiles [ceil_to [expr {$small + $::small_width + $strip}] $::x_grid]
-  return [list $kv_west $kv_east $small $tiles]
-}
-
-proc free_area {strip} {
-  set kv [expr {($::kv_width + 2.0 * $::halo_x) * ($::kv_height + 2.0 * $::halo_y)}]
-  set small [expr {($::small_width + $::halo_x) * (2.0 * $::small_height + 2.0 * $::halo_y)}]
-  set tile_halos [expr {2.0 * $::tile_height * $::halo_x}]
-  return [expr {double([lindex [column_layout $strip] 3]) * $::die_height - 4 * $kv - 2 * $small - $tile_halos}]
-}
-
-set strip [ceil_to [expr {2 * $halo_x + [units 3.0]}] $x_grid]
-while {$cell_area / [free_area $strip] > $column_utilization} {
-  incr strip $x_grid
-}
-
-lassign [column_layout $strip] kv_west_x kv_east_x small_x column_width
-
-set north_y [floor_to [expr {$die_height - $halo_y - $kv_height}] $y_grid]
-set south_y [ceil_to $halo_y $y_grid]
 
 set tile_east [expr {$column_width + 3 * $tile_pitch + $tile_width}]
 set die_width [floor_to [expr {$tile_east + $channel_limit}] $site_width]
@@ -157,9 +173,6 @@ set die_width [floor_to [expr {$tile_east + $channel_limit}] $site_width]
 puts [format "floorplan: tile %.3f x %.3f um, channels %.3f um, row channel %.3f um, east margin %.3f um" \
   [microns $tile_width] [microns $tile_height] [microns $channel] [microns [expr {$row0_y - $tile_height}]] \
   [microns [expr {$die_width - $tile_east}]]]
-puts [format "floorplan: cells %.1f um2 with scan flops, column %.3f um wide with logic strips of %.3f um, %.1f%% of %.1f um2" \
-  [expr {$cell_area / $dbu / $dbu}] [microns $column_width] [microns $strip] \
-  [expr {100.0 * $cell_area / [free_area $strip]}] [expr {[free_area $strip] / $dbu / $dbu}]]
 puts [format "floorplan: die %.3f x %.3f um" [microns $die_width] [microns $die_height]]
 
 # die and rows
@@ -181,11 +194,15 @@ for {set index 0} {$index < 4} {incr index} {
   place [instance "*u_tile[expr {7 - $index}]" attn_tile] [expr {$column_width + $index * $tile_pitch}] 0 MY
 }
 
-# Each buffer pair faces its own logic channel: the west SRAM is mirrored so that its pins look east.
-place [instance *buffer_a?u_low?u_macro fakeram_256x128] $kv_west_x $north_y MY
-place [instance *buffer_a?u_high?u_macro fakeram_256x128] $kv_east_x $north_y R0
-place [instance *buffer_b?u_low?u_macro fakeram_256x128] $kv_west_x $south_y MY
-place [instance *buffer_b?u_high?u_macro fakeram_256x128] $kv_east_x $south_y R0
+if {[info commands column_place_kv] ne ""} {
+  column_place_kv
+} else {
+  # Each buffer pair faces its own logic channel: the west SRAM is mirrored so that its pins look east.
+  place [instance *buffer_a?u_low?u_macro fakeram_256x128] $kv_west_x $north_y MY
+  place [instance *buffer_a?u_high?u_macro fakeram_256x128] $kv_east_x $north_y R0
+  place [instance *buffer_b?u_low?u_macro fakeram_256x128] $kv_west_x $south_y MY
+  place [instance *buffer_b?u_high?u_macro fakeram_256x128] $kv_east_x $south_y R0
+}
 
 # Q staging and the scales of buffer A feed the sequencer beside tile 0; the results SRAM sits beside
 # the drain pins of tile 7, with the scales of buffer B above it. The two SRAMs of a stack stay one

@@ -8,6 +8,7 @@ set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_sram_pitch 2.16
 set m5_sram_width 0.12
+set sram_cells {fakeram_256x128 fakeram7_256x32}
 if {[info exists ::env(CLUSTER_GRADE_SETTINGS)] && $::env(CLUSTER_GRADE_SETTINGS) ne ""} {
   source $::env(CLUSTER_GRADE_SETTINGS)
 }
@@ -39,7 +40,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # Their supplies are M4 stripes across the whole macro. M5 straps over them reach the M6 straps.
 # The macro grids keep half the row halo, so the core straps still cross the rails of the row next
 # to a macro.
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE -halo 0.54
+define_pdn_grid -name sram -macro -cells $sram_cells -voltage_domains CORE -halo 0.54
 add_pdn_stripe -grid sram -layer M5 -width $m5_sram_width -spacing $m5_strap_spacing -pitch $m5_sram_pitch \
   -offset [expr {$m5_sram_pitch / 2}]
 add_pdn_connect -grid sram -layers {M4 M5}

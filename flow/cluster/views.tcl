@@ -33,7 +33,7 @@ write_timing_model -library_name attn_cluster_$corner -cell_name attn_cluster $:
 # The SRAMs have typical views only, so every arc through them is an estimate at this corner.
 set in [open $::env(OUT_VIEW).part]
 set out [open $::env(OUT_VIEW) w]
-puts $out "/* Estimate: arcs through the SRAMs (fakeram_256x128, fakeram7_256x32) rest on their typical-only"
+puts $out "/* Estimate: arcs through the SRAMs ([join $::env(SRAM_MACROS) {, }]) rest on their typical-only"
 puts $out "   views, with the constraints' 10% derate, at every corner of this library. */"
 fcopy $in $out
 close $in
