@@ -345,7 +345,12 @@ ci-kv256: place-top
 	$(MAKE) --keep-going ci-kv256-steps DERIVATIVE=kv256
 
 ci-kv256-steps: check-derived-sdc check-derived-sdc-selftest bench-top early-top check-channels-top \
-  check-channels-top-fault check-column check-column-selftest check-kv-enables check-kv-enables-selftest
+  check-channels-top-fault ci-kv256-column check-kv-enables check-kv-enables-selftest
+
+# The column checks read the placed DEF, which they never build themselves.
+.PHONY: ci-kv256-column
+ci-kv256-column: place-top
+	$(MAKE) check-column check-column-selftest
 
 # ---------------------------------------------------------------- grades
 # Each target of the 1.2 GHz grade is the 1.0 GHz grade's name with -1200, as place-tile-1200 or

@@ -336,11 +336,12 @@ check_kv_enables = $(python_check) checks/kv_enables.py --released design.json -
 check-kv-enables:
 	$(check_kv_enables) --derivative designs/attn_cluster_kv256.json --work $(CHECKS)/kv_enables
 
-# A copy of the derivative's buffer that enables its SRAM on the high-half beat as well must fail: the
-# bench passes on it, since the high half still comes from the register.
+# A copy of the derivative's buffer that reads its SRAM on the high-half beat as well must fail: the
+# bench passes on it, since the high half still comes from the register. It is sign-off's surviving
+# mutant of that line ('!read_half' stuck at 1 in read_low).
 check-kv-enables-selftest:
 	rm -rf $(CHECK_SELFTEST)/kv_enables && mkdir -p $(CHECK_SELFTEST)/kv_enables
-	sed 's/\.chip_enable  (write_enable || read_low),/.chip_enable  (write_enable || read_enable),/' \
+	sed 's/^  assign read_low = read_enable \&\& !read_half;$$/  assign read_low = read_enable \&\& 1'"'"'b1;/' \
 	  rtl/kv256/attn_kv_buffer.sv > $(CHECK_SELFTEST)/kv_enables/attn_kv_buffer.sv
 	! cmp -s rtl/kv256/attn_kv_buffer.sv $(CHECK_SELFTEST)/kv_enables/attn_kv_buffer.sv
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \

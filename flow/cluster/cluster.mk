@@ -35,7 +35,7 @@ grt-top: $(TOP)/5_1_grt.def
 route-top: $(TOP)/5_2_route.def
 final-top: $(TOP)/final/attn_cluster.def
 gds-top: $(TOP)/final/attn_cluster.gds
-picture-top: doc/images/$(TOP_LEVEL).png
+picture-top: doc/images/$(TOP_LEVEL).png $(if $(DERIVATIVE),doc/images/$(TOP_LEVEL)_column.png)
 
 # synthesis, with each tile a black box timed by its placed view
 $(TOP)/synth/stamp: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TILE_LIB_SS) FORCE
@@ -148,6 +148,12 @@ doc/images/$(TOP_LEVEL).png: $(TOP)/final/attn_cluster.def flow/cluster/picture.
 	mkdir -p $(@D)
 	CLUSTER_LEFS='$(TOP_LEFS)' PICTURE_DEF=$< PICTURE_WIDTH=800 PICTURE_OUT=$@ \
 	  $(DRAW) flow/cluster/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail $(TOP)/logs/picture.log; exit 1; }
+
+# the column alone, west of the tiles, for the derivative's floorplan notes
+doc/images/$(TOP_LEVEL)_column.png: $(TOP)/final/attn_cluster.def flow/cluster/picture.tcl
+	mkdir -p $(@D)
+	CLUSTER_LEFS='$(TOP_LEFS)' PICTURE_DEF=$< PICTURE_WIDTH=400 PICTURE_AREA='0 0 62 190.08' PICTURE_OUT=$@ \
+	  $(DRAW) flow/cluster/picture.tcl > $(TOP)/logs/picture_column.log 2>&1 || { tail $(TOP)/logs/picture_column.log; exit 1; }
 
 # worst path between each pair of units of the placed top, with its logic depth
 .PHONY: report-units-top

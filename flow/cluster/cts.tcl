@@ -304,7 +304,10 @@ proc set_line {stages} {
 
 # After detailed routing and extraction the register side came out 10 to 12 ps later against the
 # trunk than on these global routes, in the first three routed runs, so the line aims that much early.
-set route_allowance 20.0
+# A level's settings may give another allowance from its own routed runs.
+if {![info exists route_allowance]} {
+  set route_allowance 20.0
+}
 
 proc line_gap {} {
   set gaps {}

@@ -478,5 +478,10 @@ foreach box $channel_boxes {
 source [file join [file dirname [info script]] scan.tcl]
 scan::swap_flops
 
+# A derivative's settings may place cells of its column once the scan flops are in.
+if {[info commands column_place_cells] ne ""} {
+  column_place_cells
+}
+
 write_db $::env(CLUSTER_OUT)/1_floorplan.odb
 write_def $::env(CLUSTER_OUT)/1_floorplan.def
