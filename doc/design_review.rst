@@ -272,3 +272,56 @@ released RTL, bench, spare-cell script, configurations and records, numbers its 
        eco-drc-windows``, within the release, in the run record
      - passes: the 20 windows that the changed wiring crosses were all drawn by the default draw and
        draws 1 to 5, each with 0 violations; the north-west window first by draw 5
+
+Review of the 256x256 derivative
+--------------------------------
+
+The review of the plan for the derivative with one fakeram7_256x256 per K/V buffer, which covered the
+released RTL, constraints, flow, bench and records and the kit's views of the new macro, numbers its
+three findings 21 to 23, and the table keeps its numbers. The last column gives the runs of the
+derivative (run records "First placement of the 256x256 derivative" and "Sign-off of the 256x256
+derivative", the whole sign-off of ``attn_cluster_kv256`` with ``--record``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - 21
+     - The released constraints and flow cannot build or sign off a top with six SRAMs: the SDCs'
+       derate names fakeram_256x128, the tree stops on "6 SRAMs, expected 8", the SRAM grid, the
+       floorplan and the view and model lists name only the old macros.
+     - medium
+     - The derivative's SDCs are generated from the released ones with the derate on its macros; its
+       settings give the column, the SRAM grid's masters and the tree's SRAM count; every list of SRAM
+       views and models follows the level's macros. The shared scripts changed only where the released
+       levels rebuild byte for byte.
+     - sign-off ``sdc``, ``constrained``, ``macros`` and ``grid`` on ``attn_cluster_kv256``;
+       ``make check-derived-sdc-kv256``; the released levels rebuilt from a copy of the changed tree and
+       compared with the release's checksums
+     - passes: ``sdc`` 21, ``constrained`` 19, ``macros`` 15 and ``grid`` 7 items; the SDCs as generated;
+       all 49 hand-off files of release 1.2 (three hand-offs) rebuilt byte for byte
+   * - 22
+     - A whole-row read on every beat doubles the bits read (65,536 a block against 32,768), which no
+       sign-off power figure would show, with the drop already at the 1.31% bar.
+     - medium
+     - The row is read once, on the low-half beat; the high half comes from a 128-bit register per
+       buffer on the next beat, never from the macro.
+     - the bench's runs unchanged on the derivative; ``make check-kv-enables-kv256``, which counts the
+       chip-enable cycles per block on the workload; sign-off ``ir``
+     - passes: 12 of 12 runs; 128 reads and 128 writes a block against the pair's 256 and 256, the
+       same 32,768 bits; the check fails on sign-off's surviving mutant that reads on both beats; drop
+       of tile and top 1.162%
+   * - 23
+     - A bench model copied from the kit's Verilog ORs each write into the word, which fails the
+       workload's reused slot in the bench and in gate simulation.
+     - low
+     - ``tb/models/fakeram7_256x256.sv`` is written like the bench's two: a plain write, and unknown
+       read data in a cycle without a read.
+     - the bench's runs and sign-off ``gatesim`` on ``attn_cluster_kv256``
+     - passes: ``bench`` 16 and ``gatesim`` 24 items

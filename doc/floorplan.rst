@@ -435,3 +435,126 @@ registers stands 26.6 ps before the tiles' mean, 1.6 ps over that share; the mar
 totals stay within 595 and 83 ps. The mean arrival at the top's registers, at which the chip balances
 each cluster, is 521.8, 378.2 and 296.8 ps at SS, TT and FF (sign-off's ``clocks``), within 10 ps of the
 1.0 GHz grade's 525.7, 379.8 and 296.7 ps, so both grades look alike to the chip's clock tree.
+
+The 256x256 derivative
+----------------------
+
+The derivative ``attn_cluster_kv256`` keeps release 1.0's die, tile sites, channels, pins, feed points
+and grid above M5, and lays out only the column again. Its settings are ``flow/cluster/kv256.tcl``, which
+the floorplan, power grid, placement, tree, route and finish stages read; the floorplan takes its column
+from that file's ``column_plan`` and ``column_place_kv`` in place of the released pair layout.
+
+Column
+~~~~~~
+
+Release 1.0's column is 60.480 um wide, with its port strip 5.616 um wide (the west edge of its first
+K/V SRAM) and the 256x32 stack at x = 46.224 um, all on the 0.432 um macro grid (the least common
+multiple of the 0.054 um site and the 0.048 um M5 pitch). The derivative keeps these three edges, so the
+die stays 463.158 x 190.080 um and the tiles, the 256x32 SRAMs and the sequencer strip stay where they
+were. Between the port strip and the stack, the pair took two 16.72 um SRAMs, their 5.616 um logic
+channel and a 1.08 um halo, with rounding to the grid 40.608 um. One 33.25 um SRAM frees 7.358 um of
+that, which becomes the buffer strip along its pin edge:
+
+================================== ============= ========= ============================================
+part, west to east                 x (um)        width     holds
+================================== ============= ========= ============================================
+port strip                         0 to 5.616    5.616     load and result ports, APB, test (released)
+fakeram7_256x256                   5.616 to      33.250    buffer A north, buffer B south, pins east
+                                   38.866
+buffer strip                       38.866 to     7.358     launch flops, high-half registers, read
+                                   46.224                  data's way east; rows of 5.198 um between
+                                                           the two 1.08 um halos
+fakeram7_256x32 stack              46.224 to     8.360     as released
+                                   54.584
+sequencer and collector strip      54.584 to     5.896     as released
+                                   60.480
+================================== ============= ========= ============================================
+
+================================ ================= ======= ============ ============
+instance                         macro             orient  x (um)       y (um)
+================================ ================= ======= ============ ============
+``u_buffer_a.u_row.u_macro``     fakeram7_256x256  MY      5.616        103.680
+``u_buffer_b.u_row.u_macro``     fakeram7_256x256  MY      5.616        2.160
+================================ ================= ======= ============ ============
+
+The four 256x32 SRAMs keep release 1.0's places and orientation (section "Column"). Each 256x256 stands
+where the west SRAM of its released pair stood, at the same height (84 um), on the 0.432 x 2.16 um grid
+that keeps its M4 pins on the top's tracks. Mirrored about its vertical axis, it turns the 523 signal
+pins of its left edge to the east: from its south edge up, ``rd_out`` from 0.048 to 36.792 um,
+``wd_in`` from 39.744 to 76.488 um, ``addr_in`` near 80 um and ``we_in``, ``ce_in`` and ``clk`` within
+0.4 um of its north edge. Within the data blocks the pins stand 0.144 um apart, every third M4 track,
+so every pin escapes east on its own M4 track with two free tracks between neighbours.
+
+A trial turned buffer A by 180 degrees instead, to bring its write-data pins from 143 to 180 um down to
+111 to 148 um, nearer the load port at the middle. Its global route ended with 3 overflowing gcell edges
+against 1, and 2,222 gcells at or over their tracks against 1,752, since buffer A's read data then left
+its SRAM at the north end, away from the sequencer's stream register beside ``u_tile0``'s pins. Both
+SRAMs stay mirrored, as the plan has them.
+
+The buffer strip
+~~~~~~~~~~~~~~~~
+
+Each buffer's launch flops (256 write data, 8 address, write and chip enable: 266 falling-edge scan
+flops, about 97 um2) and its high-half register (128 rising-edge scan flops, about 47 um2) belong at the
+pin edge. The strip's rows give each buffer 5.198 x 84 = 437 um2 beside its SRAM, so these cells take
+about a third of them and leave room for the buffers, hold cells and taps that the flow adds.
+
+Both paths through a launch flop have half the period: from the load port's register (rising edge) into
+the flop, and from the flop into the SRAM's pin. A placement that left the flops free put one of buffer
+A's 77 um south of its pin, in the gap between the SRAMs, and its path into the pin missed setup by
+30.9 ps after the tree. Flops fixed beside their pins crowded the pin edge instead (3 and 8 gcell edges
+overflowing after global routing). The floorplan therefore keeps each buffer's 266 launch flops in a
+region of the strip over the span of the SRAM's driven pins and 2 um beyond (141.424 to 187.680 um for
+buffer A, 39.904 to 86.160 um for buffer B), where the placer spreads them. In the final layout of the
+run record "Sign-off of the 256x256 derivative" all 532 sit in the strip, and of the high-half
+registers, which stay free, 89 of buffer A's and 46 of buffer B's; the rest sit in the gap and in the
+sequencer strip, beside the sequencer's read mux.
+
+Read data: the low half of a row leaves the SRAM's ``rd_out[127:0]`` pins and the high half leaves the
+register, and the sequencer takes one of the four 128-bit words each cycle. Both stay east of the SRAMs and
+cross only the 8.36 um of the 256x32 stack, which blocks M1 to M4, to reach the sequencer strip. At
+placement no path from a buffer into the sequencer had less than 250 ps of setup slack (``make
+report-units-top-kv256``).
+
+Write data: the load port's two 262-bit skid entries sit in the port strip and in the 17.52 um gap
+between the two SRAMs, around the load pins at the middle of the west edge. The plan had the write data
+cross the SRAMs on M5 and M6 from the port strip; the router took the gap first, then ran north and
+south in the buffer strip. Of the routed wire of the 425 nets into the launch flops' data inputs (after
+repair buffers), 19.7 mm lie in the buffer strip (mostly M3, M5 and M7), 5.7 mm in the gap, 5.1 mm over
+the SRAMs (0.9 mm of it M6 across them, the rest M5 and M7 along their east part) and 2.8 mm east of the
+strip. The half-cycle paths into the SRAMs are the closest of the top's ``clk_core`` paths in sign-off.
+
+Global route
+~~~~~~~~~~~~
+
+The congestion map of the global route (``make build/attn_cluster_kv256/pictures/5_1_grt_congestion.png
+DERIVATIVE=kv256``, with ``--x-range 0 70`` for the column alone) against release 1.0's:
+
+==================================================== ================== ==================
+figure of the global route                           release 1.0        derivative
+==================================================== ================== ==================
+gcells at 80% of their tracks or more                4,616              4,951
+gcells at 100% or more                               1,625              1,557
+highest demand over tracks, and where                1.64, pair channel 2.02, buffer strip
+overflow at the end of global routing                1 gcell edge       1 gcell edge
+==================================================== ================== ==================
+
+The demand gathers in the buffer strip, on the vertical layers, where the write bus runs from the middle
+to both SRAMs' write pins, and the peak sits at buffer A's read data (128.8 um). The detailed route left
+no violation, and the routed column is in ``doc/images/attn_cluster_kv256_column.png``.
+
+.. image:: images/attn_cluster_kv256_column.png
+   :width: 300
+   :alt: the derivative's routed column: port strip, two 256x256 SRAMs, buffer strip, 256x32 stack
+
+Power grid and clock
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM grid of release 1.0 (M5 pairs of 0.12 um every 2.16 um over each SRAM, joined to its M4
+stripes and to the M6 straps) covers the new macro with its M4 supply stripes across its whole width:
+15 pairs over each 256x256 where the pair had 7 or 8 over each 256x128, for the same 10 mW. The tree
+hangs the six SRAM clock pins on the register tree after it is built, each through its own buffer
+beside the nearest leaf, as released. The delay line keeps the mean arrival at the top's registers at
+release 1.0's: it aims at the tiles' mean arrival less an allowance for what routing adds, which the
+derivative sets to 9 ps in place of 20 (``flow/cluster/kv256.tcl``), since its first routed layout came
+out 15.5 ps early at SS with the released allowance. The line has 13 buffers.

@@ -14,7 +14,8 @@ figure that rests on them (timing through an SRAM, SRAM power, and the IR drop t
 an estimate.
 
 The sections below describe the 1.0 GHz grade, except the scan chains, which `Scan and test`_ gives
-for every grade. The 1.2 GHz grade and its revision 2 differ only where the next two sections say.
+for every grade. The 1.2 GHz grade, its revision 2 and the 256x256 derivative differ only where the
+next three sections say.
 
 The 1.2 GHz grade
 -----------------
@@ -102,6 +103,52 @@ moved to ``pclk`` in metal. It left chain 32, which now closes around its old pl
 flop shorter and chain 34 one longer, and both change polarity (see `Scan and test`_). The tile chains
 and chain 33 are those of revision 1, so a tester program for revision 1 needs only chains 32 and 34
 changed.
+
+The 256x256 derivative
+----------------------
+
+The derivative ``attn_cluster_kv256`` is the 1.0 GHz cluster with each K/V buffer held in one
+fakeram7_256x256 in place of two fakeram_256x128, for a chip that takes every SRAM from the fakeram7
+family. Its hand-off is ``build/handoff_kv256`` (``make handoff-kv256``), with the released 1.0 GHz tile's
+views, which it uses unchanged. The figures come from the run record "Sign-off of the 256x256
+derivative".
+
+What differs for the chip:
+
+- **SRAMs.** Six macros in place of eight: two fakeram7_256x256 (``u_buffer_a.u_row.u_macro`` and
+  ``u_buffer_b.u_row.u_macro``) and the four fakeram7_256x32 of release 1.0. The cluster's GDS keeps
+  the SRAMs as black boxes, since the kit has no layout for them, so the chip's GDS merge needs the
+  fakeram7_256x256 layout where release 1.0 needed the fakeram_256x128. For IR each 256x256 counts
+  10 mW, the 28 mW of the column unchanged.
+- **Scan.** Chains 32 and 33 of the top hold 1,358 flops each (release 1.0: 1,227 and 1,228), the 256
+  high-half flops and 23 spare flops among their additions; chain 34 (60 flops, ``pclk``) and the tile
+  chains 0 to 31 are release 1.0's, and so are the ports, the clocks of each chain and the polarities of
+  the shift. A tester program for release 1.0 needs the lengths of chains 32 and 33 changed.
+- **Spare cells.** 23 groups in the column, listed in ``attn_cluster_spares.txt``, as in the 1.2 GHz grade.
+- **Input loads.** The port buffers and their wires are new, so the inputs' capacitances in the
+  Liberty differ from release 1.0's: at SS, 164 inputs are more than 0.01 fF higher and 135 lower. The
+  highest are ``scan_in[0]`` at 5.17 fF (release 1.0's highest, ``scan_in[9]``, 11.68 fF), ``pclk`` at
+  4.05 fF (2.29 fF), ``clk_core`` at 3.19 fF (3.00 fF) and ``s_load_tdata`` bits up to 2.36 fF
+  (1.85 fF). The budgets and the driver and load that the constraints assume are unchanged.
+
+======================================== ============================ ============================
+item                                     release 1.0                  derivative
+======================================== ============================ ============================
+mean arrival at the top's registers      525.7 / 379.8 / 296.7 ps     525.5 / 381.3 / 299.4 ps
+(SS / TT / FF)
+latest register (SS / TT / FF)           527.3 / 390.0 / 310.8 ps     531.5 / 393.8 / 314.4 ps
+skew across the cluster, SS              41.0 ps                      41.3 ps
+power at TT on the workload              91.9 mW                      86.5 mW
+supply current at 0.70 V                 131 mA                       124 mA
+static drop, tile and top                0.07% + 1.24% = 1.31%        0.068% + 1.094% = 1.162%
+left to the chip grid of the 2%          0.69%                        0.838%
+======================================== ============================ ============================
+
+What stays release 1.0's: the outline (463.158 x 190.080 um), the 561 pins of the LEF abstract, which
+equals release 1.0's pin for pin, the supply pins and the 207 feed points of each net, the ports, the
+registers (ID included, 0x4154_1001, so software cannot tell the two apart and needs not), the cycles
+(308 a block), the modes, clock names, port budgets and constraints apart from the SRAM derate, and the
+balancing at the mean arrival, which moves by -0.2, +1.5 and +2.7 ps at SS, TT and FF.
 
 Outline and pins
 ----------------

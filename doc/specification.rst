@@ -334,6 +334,53 @@ The paths from ``m_result_tready`` meet setup at SS by 76.3 ps or more, and the 
 833 ps bound by 351.5 ps. The run record "Revision 2 of the 1.2 GHz grade" gives the spare map, the
 route and the sign-off.
 
+A derivative with 256x256 K/V SRAMs
+-----------------------------------
+
+The derivative ``attn_cluster_kv256`` is the 1.0 GHz cluster with each K/V buffer held in one
+fakeram7_256x256 in place of two fakeram_256x128 side by side, so that every SRAM of the cluster comes
+from one family and the column holds six macros instead of eight. Its macro is the released 1.0 GHz
+tile, ``attn_tile``, unchanged: the tile is neither synthesized nor laid out again for it.
+
+=========== ================================== ======= ==================================================
+SRAM        macro                              count   use
+=========== ================================== ======= ==================================================
+256x256     fakeram7_256x256 (33.25 x 84 um)   2       K/V ping (``u_buffer_a.u_row``), K/V pong
+                                                       (``u_buffer_b.u_row``)
+256x32      fakeram7_256x32 (8.36 x 42 um)     4       scales ping and pong, Q staging, results, as
+                                                       released
+=========== ================================== ======= ==================================================
+
+For the chip it is a drop-in for release 1.0's cluster. The ports, registers (ID included,
+0x4154_1001), cycles (308 a block, throughput 52), ``LANES`` = 16, tile, outline, signal pins, supply
+pins, feed points, modes, clock names, port prefixes, scan ports and their clocks, and the mean clock
+arrival at the top's registers are release 1.0's. Only the SRAM family and count differ, and with them
+the column's layout inside the outline and the length of the top's two ``clk_core`` chains.
+
+The buffer keeps the module name ``attn_kv_buffer`` and its ports, in a second file
+(``rtl/kv256/attn_kv_buffer.sv``) beside a wrapper ``attn_sram_256x256``
+(``rtl/kv256/attn_sram_256x256.sv``) that launches the macro's inputs from falling-edge flops like the
+other wrappers. Only the derivative's design file, ``designs/attn_cluster_kv256.json``, lists them. With
+one macro instead of two, the address, write enable and chip enable launch flops are shared, and the
+write data takes 256 launch flops as before.
+
+With 16 lanes the sequencer reads a row's low half and, in the next cycle, its high half at the same
+row address, within a phase that never stalls. The derivative reads the row once, on the low-half beat
+(``read_enable`` high and ``read_half`` low), and the macro gives all 256 bits in the cycle after. The
+low half goes to ``read_data_low`` straight from the macro. The high half is loaded into a 128-bit
+register per buffer at the edge where the sequencer takes the low half, and that register gives
+``read_data_high`` on the next beat. The macro's output is unknown in a cycle after a cycle without a
+read, so the high half never comes from the macro on the high beat. Each row is therefore read once, the
+same 256 bits as the pair's two half reads, and the stream beats are the released ones cycle for cycle.
+The buffer asserts that no write meets a read (as released) and that every high-half read follows the
+low-half read of the same row in the cycle before (``high_after_low``).
+
+The SRAMs' Liberty views charge every clock edge whatever the chip enable does, so sign-off's power does
+not see how often the macros are enabled. The check ``make check-kv-enables-kv256`` counts the K/V
+chip-enable cycles on the workload instead: 128 reads and 128 writes a block in the derivative against
+256 and 256 in release 1.0's pair, 32,768 bits read and written a block in both. The SRAM power for IR
+is 10 mW for each 256x256, the two 5 mW 256x128 that it replaces, so the column stays at 28 mW.
+
 Resets
 ------
 

@@ -279,3 +279,21 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 on 188 of 940 windows
      - 12,679 cells, 1,953 um2, 112.5 mW with the tiles
+   * - ``kv256_first_placement.rst``
+     - top, 256x256 derivative
+     - global route, six runs; launch flops in regions kept
+     - +5.3 at placement (ideal clocks); 0 after the tree's repair
+     - 0
+     - +11.5 (FF, global routes)
+     - 1 gcell edge; 1,557 gcells at 100% or more
+     - 0 (router)
+     - 9,678 cells at placement, column 56.0% of 2,919.5 um2
+   * - ``kv256_signoff.rst``
+     - top, 256x256 derivative
+     - SIGNOFF PASS, with ``--record``; own checks pass
+     - +80.7 func, 0 in shift
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 on 188 of 940 windows
+     - 11,786 cells, 1,935.7 um2, 86.54 mW with the tiles

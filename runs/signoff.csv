@@ -59,6 +59,26 @@ attn_cluster_1200_eco1,setup_slack_ns,0
 attn_cluster_1200_eco1,synth_cells,5966
 attn_cluster_1200_eco1,timed_endpoints,16802
 attn_cluster_1200_eco1,wire_length_um,246273
+attn_cluster_kv256,bench_block_cycles,308
+attn_cluster_kv256,bench_idle_end_ns,7026.5
+attn_cluster_kv256,bench_idle_start_ns,5026.5
+attn_cluster_kv256,bench_lanes,16
+attn_cluster_kv256,bench_load_end_ns,4826.5
+attn_cluster_kv256,bench_load_start_ns,2978.5
+attn_cluster_kv256,block_cycles_over_lanes,52
+attn_cluster_kv256,cell_area_um2,1935.67
+attn_cluster_kv256,core_area_um2,88037.1
+attn_cluster_kv256,die_area_um2,88037.1
+attn_cluster_kv256,excepted_endpoints,188
+attn_cluster_kv256,exceptions,18
+attn_cluster_kv256,hold_slack_ns,0.010782
+attn_cluster_kv256,max_delays_ns,1
+attn_cluster_kv256,period_ns,1
+attn_cluster_kv256,power_mw,86.5378
+attn_cluster_kv256,setup_slack_ns,0
+attn_cluster_kv256,synth_cells,6270
+attn_cluster_kv256,timed_endpoints,17738
+attn_cluster_kv256,wire_length_um,245055
 attn_tile,bench_block_cycles,308
 attn_tile,bench_idle_end_ns,7026.5
 attn_tile,bench_idle_start_ns,5026.5
