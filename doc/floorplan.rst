@@ -557,4 +557,9 @@ hangs the six SRAM clock pins on the register tree after it is built, each throu
 beside the nearest leaf, as released. The delay line keeps the mean arrival at the top's registers at
 release 1.0's: it aims at the tiles' mean arrival less an allowance for what routing adds, which the
 derivative sets to 9 ps in place of 20 (``flow/cluster/kv256.tcl``), since its first routed layout came
-out 15.5 ps early at SS with the released allowance. The line has 13 buffers.
+out 15.5 ps early at SS with the released allowance. The line has 13 buffers. Each of the six SRAM
+clock buffers takes the size that brings its SRAM nearest the registers' mean (BUFx12f for both
+256x256, 2.1 and 3.5 ps from it on the global routes). On the routed top (``5_2_route_clock.rpt``,
+without derating) the six SRAM clock pins arrive at 506.5 to 513.7 ps at SS and 294.9 to 303.3 ps at
+FF, the top's registers at a mean of 512.3 and 296.5 ps, and the tiles' registers at 505.8 and
+293.1 ps.

@@ -297,3 +297,12 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 on 188 of 940 windows
      - 11,786 cells, 1,935.7 um2, 86.54 mW with the tiles
+   * - ``release_1_3.rst``, all six levels
+     - tiles and tops, both grades, revision 2 and the 256x256 derivative
+     - SIGNOFF PASS under the release bars, clean clone
+     - as the levels' own runs; +80.7 func in the derivative
+     - 0
+     - as the levels' own runs; +10.8 (FF) in the derivative
+     - 0
+     - 0 on 188 of 940 windows in the derivative
+     - released hand-offs byte for byte release 1.2's; the derivative's layout as in its ``--record`` run
