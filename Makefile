@@ -36,7 +36,9 @@ TOP_CONFIG := signoff/attn_cluster$(GRADE_NAME).toml
 # derivative
 # kv256 is the 1.0 GHz cluster with each K/V buffer on one 256x256 SRAM: a top level of its own
 # (attn_cluster_kv256, build/attn_cluster_kv256) over the released 1.0 GHz tile, with its own design
-# file, constraints, column settings and sign-off configuration. TOP_LEVEL names the top's folders.
+# file, constraints, column settings and sign-off configuration. lp is the power-recovery revision of
+# the 1.0 GHz top (attn_cluster_lp), with each SRAM clock gated by its chip enable, over the same tile.
+# TOP_LEVEL names the top's folders.
 DERIVATIVE ?=
 ifeq ($(DERIVATIVE),)
 TOP_LEVEL := attn_cluster$(GRADE_NAME)
@@ -44,10 +46,17 @@ else ifeq ($(DERIVATIVE)-$(GRADE),kv256-1000)
 TOP_LEVEL := attn_cluster_kv256
 TOP_DESIGN := designs/$(TOP_LEVEL).json
 TOP_CONFIG := signoff/$(TOP_LEVEL).toml
+else ifeq ($(DERIVATIVE)-$(GRADE),lp-1000)
+TOP_LEVEL := attn_cluster_lp
+TOP_DESIGN := designs/$(TOP_LEVEL).json
+TOP_CONFIG := signoff/$(TOP_LEVEL).toml
 else
-$(error DERIVATIVE is empty, or kv256 with GRADE=1000)
+$(error DERIVATIVE is empty, or kv256 or lp with GRADE=1000)
 endif
 LEVEL_NAME := $(patsubst attn_cluster%,%,$(TOP_LEVEL))
+# set only on the level named
+KV256 := $(filter kv256,$(DERIVATIVE))
+LP := $(filter lp,$(DERIVATIVE))
 
 # Synthesis maps to RVT and LVT. The 1.0 GHz grade's layout keeps to these two, so the leakage target
 # (SLVT at most 25% of cells) holds there by construction. The 1.2 GHz grade's timing repair may also
@@ -313,7 +322,7 @@ ci:
 
 ci-steps: bench-tile bench-top model-check place-tile equiv-tile early-tile early-top check-floorplan-tile \
   check-floorplan-tile-fault place-top check-channels-top check-channels-top-fault ci-checks ci-grade ci-eco \
-  ci-kv256
+  ci-kv256 ci-lp
 
 # The 1.2 GHz grade: the bench on its RTL and period at both levels, placement with the equivalence of the
 # placed tile, and the early sign-off of both levels, one after the other beside the 1.0 GHz grade's steps.
@@ -352,6 +361,20 @@ ci-kv256-steps: check-derived-sdc check-derived-sdc-selftest bench-top early-top
 ci-kv256-column: place-top
 	$(MAKE) check-column check-column-selftest
 
+# The power-recovery revision: the bench with the read-timing checker, coverage and mutants on its RTL,
+# the checker's self-test, the SRAM clock edges against the chip-enable cycles, its top through
+# placement over the 1.0 GHz grade's tile, the early sign-off, and the channel and column checks, each
+# with its self-test, once the 1.0 GHz grade's top is placed.
+.PHONY: ci-lp ci-lp-steps ci-lp-column
+ci-lp: place-top
+	$(MAKE) --keep-going ci-lp-steps DERIVATIVE=lp
+
+ci-lp-steps: bench-top check-read-timing-selftest check-sram-clocks check-sram-clocks-selftest early-top \
+  check-channels-top check-channels-top-fault ci-lp-column
+
+ci-lp-column: place-top
+	$(MAKE) check-gated-column check-gated-column-selftest
+
 # ---------------------------------------------------------------- grades
 # Each target of the 1.2 GHz grade is the 1.0 GHz grade's name with -1200, as place-tile-1200 or
 # signoff-1200.
@@ -361,6 +384,10 @@ ci-kv256-column: place-top
 # Each target of the 256x256 derivative is the 1.0 GHz grade's name with -kv256, as place-top-kv256.
 %-kv256: FORCE
 	$(MAKE) $* DERIVATIVE=kv256
+
+# Each target of the power-recovery revision is the 1.0 GHz grade's name with -lp, as place-top-lp.
+%-lp: FORCE
+	$(MAKE) $* DERIVATIVE=lp
 
 include checks/checks.mk
 include checks/flat/flat.mk

@@ -106,14 +106,15 @@ handoff: $(HANDOFF_FILES) $(if $(GRADE_NAME),check-lef-grades) $(if $(DERIVATIVE
 .PHONY: release release-layout release-grade release-record
 # Revision 2 of the 1.2 GHz grade is changed from that grade's layout, signs off within the grade's
 # sign-off after its tile, and has its own hand-off and record; three jobs run at a time here. The
-# 256x256 derivative's top is laid out over the 1.0 GHz grade's tile beside revision 2's views, and
-# signs off last, since its levels check reads the tile's release run.
+# 256x256 derivative's top and the power-recovery revision's are laid out over the 1.0 GHz grade's tile
+# beside revision 2's views, and sign off last, side by side, since their levels check reads the tile's
+# release run.
 release:
 	git diff --quiet HEAD || { git status --short --untracked-files=no; echo "release: the checkout has changes"; exit 1; }
 	$(MAKE) -j2 release-layout release-layout-1200
-	$(MAKE) -j2 eco-views release-layout-kv256
+	$(MAKE) -j3 eco-views release-layout-kv256 release-layout-lp
 	$(MAKE) -j3 release-grade release-grade-1200
-	$(MAKE) release-grade-kv256
+	$(MAKE) -j2 release-grade-kv256 release-grade-lp
 
 release-layout: final-tile views-tile gds-top views-top
 

@@ -10,7 +10,7 @@ FLAT := build/flat$(LEVEL_NAME)
 FLAT_SDC ?= $(or $(TOP_SDC),constraints/attn_cluster_func.sdc)
 FLAT_SRAM_LIBS ?= $(SRAM_LIBS)
 # SRAMs that the clock check must find: eight released, six in the derivative
-FLAT_SRAM_COUNT ?= $(if $(DERIVATIVE),6,8)
+FLAT_SRAM_COUNT ?= $(if $(KV256),6,8)
 FLAT_POWER_CORNER ?= TT
 FLAT_IDLE_LIMIT_PCT ?= 15
 

@@ -1,8 +1,9 @@
 # attn_cluster stages, included by the Makefile
 
 TOP := build/$(TOP_LEVEL)
-# The derivative has constraints of its own, generated from the released ones with its SRAM derate.
-TOP_SDC := constraints/$(if $(DERIVATIVE),$(TOP_LEVEL),attn_cluster)_func.sdc
+# The 256x256 derivative has constraints of its own, generated from the released ones with its SRAM derate.
+# The power-recovery revision differs from release 1.0 in no line, so it uses release 1.0's.
+TOP_SDC := constraints/$(if $(KV256),$(TOP_LEVEL),attn_cluster)_func.sdc
 TOP_RTL ?= $(or $(call rtl_files,$(TOP_DESIGN)),rtl/attn_pkg.sv $(filter-out rtl/attn_pkg.sv,$(wildcard rtl/*.sv)))
 TOP_NETLIST := $(TOP)/synth/attn_cluster.v
 # The tile's released views, unless another set is named for a trial
@@ -11,7 +12,7 @@ TILE_LEF := $(TOP_TILE_VIEWS)/attn_tile.lef
 TILE_LIB_SS := $(TOP_TILE_VIEWS)/attn_tile_ss.lib
 TILE_LIB_FF := $(TOP_TILE_VIEWS)/attn_tile_ff.lib
 # SRAM macros of the level: the derivative holds each K/V buffer in one 256x256 in place of two 256x128.
-SRAM_MACROS := $(if $(DERIVATIVE),fakeram7_256x256,fakeram_256x128) fakeram7_256x32
+SRAM_MACROS := $(if $(KV256),fakeram7_256x256,fakeram_256x128) fakeram7_256x32
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(LIB_DIR)/$(macro).lib)
 TOP_SHIFT_SDC := $(TOP_SDC:_func.sdc=_shift.sdc)
@@ -162,6 +163,19 @@ report-units-top: $(TOP)/3_place.odb
 	  OUT_REPORT=$(TOP)/reports/place_unit_paths.rpt \
 	  $(call pnr_stage,flow/unit_paths.tcl,$(TOP)/logs/unit_paths.log) > /dev/null
 	cat $(TOP)/reports/place_unit_paths.rpt
+
+# Worst read, write and enable paths of each SRAM of the routed top, at SS and FF with its extracted
+# parasitics
+.PHONY: report-sram-paths-top
+report-sram-paths-top: $(TOP)/final/attn_cluster.def
+	for corner in ss ff; do \
+	  IN_DB=$(TOP)/final/attn_cluster.odb IN_SPEF=$(TOP)/final/attn_cluster.spef PATH_CORNER=$$corner PATH_SDC=$(TOP_SDC) \
+	    PATH_LIBS="$$(if [ $$corner = ss ]; then echo '$(LIBS_SS) $(SRAM_LIBS) $(TILE_LIB_SS)'; \
+	      else echo '$(LIBS_FF) $(SRAM_LIBS) $(TILE_LIB_FF)'; fi)" \
+	    OUT_REPORT=$(TOP)/reports/sram_paths_$$corner.rpt \
+	    $(call pnr_stage,flow/cluster/sram_paths.tcl,$(TOP)/logs/sram_paths_$$corner.log) > /dev/null || exit 1; \
+	  echo "$$corner:"; cat $(TOP)/reports/sram_paths_$$corner.rpt; \
+	done
 
 # channels between tiles and the east margin
 check-channels-top: $(TOP)/3_place.def

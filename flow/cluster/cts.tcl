@@ -2,8 +2,10 @@
 
 source [file join [file dirname [info script]] clock_figures.tcl]
 
-# SRAMs of the column, unless the level's settings give another count
+# SRAMs of the column, unless the level's settings give another count, and whether each is clocked
+# through a gate of its own
 set sram_count 8
+set gated_srams 0
 if {[info exists ::env(CLUSTER_GRADE_SETTINGS)] && $::env(CLUSTER_GRADE_SETTINGS) ne ""} {
   source $::env(CLUSTER_GRADE_SETTINGS)
 }
@@ -74,14 +76,28 @@ proc measure_on_routes {} {
 # sinks left out of the register tree
 # The root gates get the trunk below. The SRAM clock pins are hung on the register tree after it is
 # built, because the tree builder would give them a macro tree of their own, clocked far ahead of
-# the flops beside them.
+# the flops beside them. Where a gate clocks the SRAM, the gate's clock pin is taken off instead.
 set clock_net [[$block findBTerm clk_core] getNet]
 set srams {}
 set root_gates {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match fakeram* $master]} {
     set pin [$inst findITerm clk]
+    if {$gated_srams} {
+      set gate {}
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gate [$iterm getInst]
+        }
+      }
+      if {$gate eq {} || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$inst getName]/clk is not driven by a clock gate"
+      }
+      dict set sram_gates $inst $gate
+      set pin [$gate findITerm CLK]
+    }
   } elseif {[string match *u_tile_gate*.u_icg [$inst getName]]} {
     set pin [$inst findITerm CLK]
   } else {
@@ -157,6 +173,7 @@ foreach inst $tree_cells {
 
 set clock_cells {}
 set sram_buffers [dict create]
+set sram_leaves [dict create]
 foreach sram $srams {
   set pin [$sram findITerm clk]
   set box [$pin getBBox]
@@ -172,11 +189,24 @@ foreach sram $srams {
   set name "clk_sram_[string map {.u_macro {}} [$sram getName]]"
   set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
   set net [odb::dbNet_create $block "${name}_out"]
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  if {$gated_srams} {
+    # The buffer goes behind the gate, beside the SRAM's clock pin, since the gate alone is too weak
+    # for that pin. The gate's clock is tapped from the leaf's net for now.
+    set gate [dict get $sram_gates $sram]
+    set gated_net [$pin getNet]
+    $pin disconnect
+    [$buffer findITerm A] connect $gated_net
+    [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+    set gate_box [$gate getBBox]
+    place_near $buffer [$gate_box xMin] [$gate_box yMin]
+    dict set sram_leaves $sram $leaf
+  } else {
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    set leaf_box [$leaf getBBox]
+    place_near $buffer [$leaf_box xMax] [$leaf_box yMin]
+  }
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  set leaf_box [$leaf getBBox]
-  place_near $buffer [$leaf_box xMax] [$leaf_box yMin]
   lappend clock_cells $buffer
   dict set sram_buffers $buffer [$sram getName]
 }
@@ -400,30 +430,123 @@ set registers [dict create]
 foreach scene {slow fast} {
   dict set registers $scene [mean_arrival [register_pins clk_core] $scene]
 }
-dict for {buffer sram} $sram_buffers {
-  set sram_pin [get_pins "$sram/clk"]
-  set best {}
-  foreach size {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
-    $buffer swapMaster [$db findMaster $size]
-    estimate_parasitics -global_routing
-    set error [mean [lmap scene {slow fast} {
-      expr {abs([mean [arrival $sram_pin $scene]] - [dict get $registers $scene])}
-    }]]
-    if {$best eq {} || $error < [lindex $best 0]} {
-      set best [list $error $size]
+
+proc sram_error {sram_pin} {
+  return [mean [lmap scene {slow fast} {
+    expr {abs([mean [arrival $sram_pin $scene]] - [dict get $::registers $scene])}
+  }]]
+}
+
+set buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+if {!$gated_srams} {
+  dict for {buffer sram} $sram_buffers {
+    set sram_pin [get_pins "$sram/clk"]
+    set best {}
+    foreach size $buffer_sizes {
+      $buffer swapMaster [$db findMaster $size]
+      estimate_parasitics -global_routing
+      set error [sram_error $sram_pin]
+      if {$best eq {} || $error < [lindex $best 0]} {
+        set best [list $error $size]
+      }
+    }
+    $buffer swapMaster [$db findMaster [lindex $best 1]]
+    puts [format "cts: %s is %s, %.1f ps from the registers' mean" [$buffer getName] [lindex $best 1] [lindex $best 0]]
+  }
+}
+
+# gated SRAM branches
+# The gate makes a branch later than a leaf, so each gate may tap the register tree up to two nets
+# above its leaf. Every tap is tried with every size of the SRAM's buffer, on global routes, and the
+# pair that brings the SRAM nearest to the registers' mean is kept.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  $buffer swapMaster [$db findMaster [lindex $best 1]]
-  puts [format "cts: %s is %s, %.1f ps from the registers' mean" [$buffer getName] [lindex $best 1] [lindex $best 0]]
+  return {}
+}
+
+if {$gated_srams} {
+  set taps [dict create]
+  dict for {sram leaf} $sram_leaves {
+    set nets [list [[$leaf findITerm A] getNet]]
+    set driver [net_driver [lindex $nets end]]
+    while {[llength $nets] < 3 && $driver ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+      set upper [[$driver findITerm A] getNet]
+      if {$upper eq $clock_net || [llength [$upper getBTerms]]} {
+        break
+      }
+      lappend nets $upper
+      set driver [net_driver $upper]
+    }
+    dict set taps $sram $nets
+  }
+  set sram_buffer [dict create]
+  dict for {buffer sram} $sram_buffers {
+    dict set sram_buffer $sram $buffer
+  }
+
+  set best [dict create]
+  for {set level 0} {$level < 3} {incr level} {
+    set moved 0
+    dict for {sram nets} $taps {
+      if {$level < [llength $nets]} {
+        set clock_pin [[dict get $sram_gates $sram] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect [lindex $nets $level]
+        incr moved
+      }
+    }
+    if {$moved == 0} {
+      break
+    }
+    measure_on_routes
+    dict for {sram nets} $taps {
+      if {$level >= [llength $nets]} {
+        continue
+      }
+      set buffer [dict get $sram_buffer [$sram getName]]
+      set sram_pin [get_pins "[$sram getName]/clk"]
+      foreach size $buffer_sizes {
+        $buffer swapMaster [$db findMaster $size]
+        estimate_parasitics -global_routing
+        set error [sram_error $sram_pin]
+        if {![dict exists $best $sram] || $error < [lindex [dict get $best $sram] 0]} {
+          dict set best $sram [list $error $level $size]
+        }
+      }
+      $buffer swapMaster [$db findMaster BUFx12f_ASAP7_75t_L]
+    }
+  }
+
+  dict for {sram choice} $best {
+    lassign $choice error level size
+    set clock_pin [[dict get $sram_gates $sram] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [lindex [dict get $taps $sram] $level]
+    [dict get $sram_buffer [$sram getName]] swapMaster [$db findMaster $size]
+  }
+  measure_on_routes
+  dict for {sram choice} $best {
+    lassign $choice error level size
+    set gate [dict get $sram_gates $sram]
+    puts [format "cts: %s: gate on %s (%d above the leaf), buffer %s, %.1f ps from the registers' mean" \
+      [$sram getName] [[[$gate findITerm CLK] getNet] getName] $level $size \
+      [sram_error [get_pins "[$sram getName]/clk"]]]
+  }
 }
 
 # Hand-placed clock cells, the root gates and the tree builder's cells stay as they are from here on.
 detailed_placement
-foreach inst [concat $clock_cells $root_gates] {
+set fixed_gates [concat $root_gates [dict values $sram_gates]]
+foreach inst [concat $clock_cells $fixed_gates] {
   $inst setPlacementStatus FIRM
 }
 # Their nets stay free, because the router leaves nets under dont_touch unrouted.
-set_dont_touch [get_cells [lmap inst [concat $clock_cells $tree_cells $root_gates] {$inst getName}]]
+set_dont_touch [get_cells [lmap inst [concat $clock_cells $tree_cells $fixed_gates] {$inst getName}]]
 
 # constraints behind the tree
 # Port delays now count from the registers' mean clock arrival.
