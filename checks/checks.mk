@@ -50,8 +50,8 @@ expect_failure = $(python_check) checks/expect_failure.py
 
 checks: check-fourstate check-fourstate-netlist check-cellmix-tile check-cellmix-top check-tile-links \
   check-scan-tile check-scan-top check-power-sources $(if $(GRADE_NAME)$(DERIVATIVE),check-grade-figures) \
-  $(if $(GRADE_NAME),check-utilization-tile) $(if $(DERIVATIVE),check-lef-derivative check-derived-sdc check-column \
-  check-kv-enables)
+  $(if $(GRADE_NAME),check-utilization-tile) $(if $(DERIVATIVE),check-lef-derivative) \
+  $(if $(KV256),check-derived-sdc check-column check-kv-enables) $(if $(LP),check-gated-column)
 
 # four-state reset
 check-fourstate:
@@ -119,7 +119,8 @@ ci-power-sources: pdn-top
 check-selftest: check-fourstate-selftest check-cellmix-selftest check-tile-links-selftest check-scan-selftest \
   check-power-sources-selftest check-lef-grades-selftest \
   $(if $(GRADE_NAME)$(DERIVATIVE),check-grade-figures-selftest) $(if $(GRADE_NAME),check-utilization-tile-selftest) \
-  $(if $(DERIVATIVE),check-derived-sdc-selftest check-column-selftest check-kv-enables-selftest)
+  $(if $(KV256),check-derived-sdc-selftest check-column-selftest check-kv-enables-selftest) \
+  $(if $(LP),check-gated-column-selftest)
 
 # The RTL copy loses the reset of the TLAST register, which then stays unknown while the port is idle.
 check-fourstate-selftest:
@@ -350,3 +351,139 @@ check-kv-enables-selftest:
 	  $(CHECK_SELFTEST)/kv_enables/attn_kv_buffer.sv $(CHECK_SELFTEST)/kv_enables/design.json
 	$(expect_failure) $(CHECK_SELFTEST)/kv_enables.log 'FAIL, the derivative reads 65536 bits a block, the released pair 32768' \
 	  $(check_kv_enables) --derivative $(CHECK_SELFTEST)/kv_enables/design.json --work $(CHECK_SELFTEST)/kv_enables/runs
+
+# ---------------------------------------------------------------- the power-recovery revision
+# Its placed top against release 1.0's: die, ports, tiles and SRAMs in place, and each SRAM's clock gate
+# beside its clock pin.
+CHECK_GATED_COLUMN_DEF ?= $(CHECK_TOP_DEF)
+check_gated_column = $(python_check) checks/gated_column.py
+
+.PHONY: check-gated-column check-gated-column-selftest
+check-gated-column:
+	$(check_gated_column) $(CHECK_GATED_COLUMN_DEF) $(CHECK_RELEASED_TOP_DEF) --lef $(CHECK_SRAM_LEFS)
+
+# Copies with buffer A's scale SRAM one site east, and with its clock gate 5 um west of its pin, must
+# each fail.
+check-gated-column-selftest:
+	mkdir -p $(CHECK_SELFTEST)
+	awk '/^ *- u_buffer_a\.u_scale\.u_macro fakeram7_256x32 / { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } \
+	  { print }' $(CHECK_GATED_COLUMN_DEF) > $(CHECK_SELFTEST)/gated_column_moved_sram.def
+	! cmp -s $(CHECK_GATED_COLUMN_DEF) $(CHECK_SELFTEST)/gated_column_moved_sram.def
+	$(expect_failure) $(CHECK_SELFTEST)/gated_column_moved_sram.log 'u_buffer_a.u_scale.u_macro at .* against release 1.0' \
+	  $(check_gated_column) $(CHECK_SELFTEST)/gated_column_moved_sram.def $(CHECK_RELEASED_TOP_DEF) --lef $(CHECK_SRAM_LEFS)
+	awk '/^ *- u_buffer_a\.u_scale\.u_clock_gate\.u_icg ICGx1_ASAP7_75t_R / { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) -= 5000; break } } \
+	  { print }' $(CHECK_GATED_COLUMN_DEF) > $(CHECK_SELFTEST)/gated_column_far_gate.def
+	! cmp -s $(CHECK_GATED_COLUMN_DEF) $(CHECK_SELFTEST)/gated_column_far_gate.def
+	$(expect_failure) $(CHECK_SELFTEST)/gated_column_far_gate.log 'u_buffer_a.u_scale.u_clock_gate.u_icg is [0-9.]+ um from the clock pin' \
+	  $(check_gated_column) $(CHECK_SELFTEST)/gated_column_far_gate.def $(CHECK_RELEASED_TOP_DEF) --lef $(CHECK_SRAM_LEFS)
+
+# Power by kind and the energy of one block, for release 1.0's sign-off run and the revision's, with the
+# load window's energy where the flat idle-power check has run. A copy of the revision's run without its
+# SRAM rows must fail, since its parts no longer add up to its power.
+power_breakdown = $(python_check) checks/power_breakdown.py --stated fakeram_256x128=5 fakeram7_256x32=2
+CHECK_RELEASED_SIGNOFF ?= $(SIGNOFF_OUT)/attn_cluster
+
+.PHONY: report-power report-power-selftest
+report-power:
+	@echo "release 1.0 ($(CHECK_RELEASED_SIGNOFF)):"
+	@$(power_breakdown) $(CHECK_RELEASED_SIGNOFF) $(SIGNOFF_OUT)/attn_tile \
+	  $(if $(wildcard build/flat/logs/power_load.log),--window-log build/flat/logs/power_load.log)
+	@echo "$(TOP_LEVEL) ($(SIGNOFF_OUT)/$(TOP_LEVEL)):"
+	@$(power_breakdown) $(SIGNOFF_OUT)/$(TOP_LEVEL) $(SIGNOFF_OUT)/attn_tile \
+	  $(if $(wildcard $(FLAT)/logs/power_load.log),--window-log $(FLAT)/logs/power_load.log)
+
+report-power-selftest:
+	rm -rf $(CHECK_SELFTEST)/power && mkdir -p $(CHECK_SELFTEST)/power/power
+	cp $(SIGNOFF_OUT)/$(TOP_LEVEL)/report.json $(CHECK_SELFTEST)/power/
+	grep -v fakeram $(SIGNOFF_OUT)/$(TOP_LEVEL)/power/instances.tsv > $(CHECK_SELFTEST)/power/power/instances.tsv
+	$(expect_failure) $(CHECK_SELFTEST)/power.log 'the parts add up to [0-9.]+ mW, the run gives [0-9.]+ mW' \
+	  $(power_breakdown) $(CHECK_SELFTEST)/power $(SIGNOFF_OUT)/attn_tile
+
+# Its SRAM clocks against their chip enables, and the read-timing checker beside its unchanged bench.
+# The lists are read from the design files only when a target below runs.
+CHECK_LP_DESIGN ?= designs/attn_cluster_lp.json
+CHECK_RELEASED_DESIGN ?= design.json
+CHECK_LP_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv $(CHECK_BENCH_MODELS)
+CHECK_READ_TIMING := checks/read_timing_checker.sv
+CHECK_READ_TIMING_SELFTEST := $(CHECK_SELFTEST)/read_timing
+check_design_list = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print(" ".join(design["bench"]["files"] if sys.argv[2] == "bench" else design["files"]))' $(1) $(2))
+# A design file's RTL, models and bench files, with the checker added where the bench files lack it
+check_read_timing_files = $(call check_design_list,$(1),files) $(CHECK_LP_MODELS) \
+  $(filter-out $(CHECK_READ_TIMING),$(call check_design_list,$(1),bench)) $(CHECK_READ_TIMING)
+
+.PHONY: check-sram-clocks check-sram-clocks-selftest check-read-timing check-read-timing-selftest
+
+check_sram_clocks = $(python_check) checks/sram_clocks.py --models $(CHECK_LP_MODELS) --sim '$(check_sim)'
+
+check-sram-clocks:
+	$(check_sram_clocks) --level $(CHECK_LP_DESIGN) --released $(CHECK_RELEASED_DESIGN) --work $(CHECKS)/sram_clocks
+
+# Copies of both wrappers whose clock gates are held open must fail: each macro then sees an edge in
+# every cycle, as in release 1.0, and the bench still passes. So must the run without the probe.
+check-sram-clocks-selftest:
+	rm -rf $(CHECK_SELFTEST)/sram_clocks && mkdir -p $(CHECK_SELFTEST)/sram_clocks
+	for wrapper in attn_sram_256x128 attn_sram_256x32; do \
+	  sed 's/^    \.enable     (chip_enable_q),$$/    .enable     (1'"'"'b1),/' rtl/lp/$$wrapper.sv \
+	    > $(CHECK_SELFTEST)/sram_clocks/$$wrapper.sv && \
+	  ! cmp -s rtl/lp/$$wrapper.sv $(CHECK_SELFTEST)/sram_clocks/$$wrapper.sv || exit 1; \
+	done
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [f.replace("rtl/lp/", sys.argv[2] + "/") for f in design["files"]]; \
+	  json.dump(design, open(sys.argv[2] + "/design.json", "w"))' $(CHECK_LP_DESIGN) $(CHECK_SELFTEST)/sram_clocks
+	$(expect_failure) $(CHECK_SELFTEST)/sram_clocks.log 'FAIL, u_buffer_a\.u_low: [0-9]+ clock edges .*, [0-9]+ chip-enable cycles' \
+	  $(check_sram_clocks) --level $(CHECK_SELFTEST)/sram_clocks/design.json --work $(CHECK_SELFTEST)/sram_clocks/runs
+	printf '// no probe\n' > $(CHECK_SELFTEST)/sram_clocks/no_probe.sv
+	$(expect_failure) $(CHECK_SELFTEST)/sram_clocks_no_probe.log '0 SRAM probe lines, expected 8' \
+	  $(check_sram_clocks) --level $(CHECK_LP_DESIGN) --probe $(CHECK_SELFTEST)/sram_clocks/no_probe.sv \
+	  --work $(CHECK_SELFTEST)/sram_clocks/no_probe
+
+# check_bench_runs(label, design file, files, work): every run of the design file in the simulator must
+# exit 0 and end on BENCH PASS.
+check_bench_runs = mkdir -p $(4) && \
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(2) | { \
+  runs=0; failed=0; \
+  while read -r run; do \
+    name=$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_'); status=0; runs=$$((runs + 1)); \
+    $(check_sim) $(3) $$run < /dev/null > $(4)/$$name.log 2>&1 || status=$$?; \
+    last=$$(grep -v -e '^- ' -e '^ *$$' $(4)/$$name.log | tail -1); \
+    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$(1): pass  $$run"; \
+    else failed=$$((failed + 1)); \
+      echo "$(1): FAIL  $$run: exit $$status, $$(grep -m1 -e 'read timing:' -e 'BENCH FAIL' $(4)/$$name.log || echo "$$last")"; \
+    fi; \
+  done; \
+  echo "$(1): $$((runs - failed)) of $$runs runs end on BENCH PASS with the read-timing checker"; \
+  [ $$runs -gt 0 ] && [ $$failed -eq 0 ]; }
+
+# The level's runs, and release 1.0's RTL with the checker bound, whose SRAM clocks run in every cycle.
+check-read-timing:
+	@$(call check_bench_runs,level,$(CHECK_LP_DESIGN),$(call check_read_timing_files,$(CHECK_LP_DESIGN)),$(CHECKS)/read_timing/level)
+	@$(call check_bench_runs,released,$(CHECK_RELEASED_DESIGN),$(call check_read_timing_files,$(CHECK_RELEASED_DESIGN)),$(CHECKS)/read_timing/released)
+
+# The workload run on copies of the level's RTL must fail on the checker's message. The bench alone
+# passes on the first two: a sequencer that takes every scale word as fresh, since the stopped scale
+# SRAM holds the word that scale_hold also holds, and a result port that writes its SRAM on every
+# access, which returns the old word (sign-off's surviving mutant of write_enable_q in u_results). The
+# third, a 256x32 wrapper whose gate follows the write enable, fails at the first query word.
+check_read_timing_fault = $(expect_failure) $(CHECK_READ_TIMING_SELFTEST)/$(1).log '$(3)' $(check_sim) \
+  $(foreach file,$(call check_read_timing_files,$(CHECK_LP_DESIGN)),$(if $(filter $(notdir $(file)),$(2)),$(CHECK_READ_TIMING_SELFTEST)/$(1)/$(notdir $(file)),$(file))) \
+  +test=workload +case=workload
+
+check-read-timing-selftest:
+	rm -rf $(CHECK_READ_TIMING_SELFTEST) && mkdir -p $(CHECK_READ_TIMING_SELFTEST)/scale_fresh \
+	  $(CHECK_READ_TIMING_SELFTEST)/result_written $(CHECK_READ_TIMING_SELFTEST)/gate_on_write
+	sed 's/^      read_scale_fresh <= scale_read;$$/      read_scale_fresh <= 1'"'"'b1;/' rtl/attn_sequencer.sv \
+	  > $(CHECK_READ_TIMING_SELFTEST)/scale_fresh/attn_sequencer.sv
+	! cmp -s rtl/attn_sequencer.sv $(CHECK_READ_TIMING_SELFTEST)/scale_fresh/attn_sequencer.sv
+	$(call check_read_timing_fault,scale_fresh,attn_sequencer.sv,read timing: \S+\.u_sequencer took a fresh scale word from \S+\.u_buffer_a\.u_scale)
+	sed 's/^    \.write_enable (write_enable),$$/    .write_enable (1'"'"'b1),/' rtl/attn_result_port.sv \
+	  > $(CHECK_READ_TIMING_SELFTEST)/result_written/attn_result_port.sv
+	! cmp -s rtl/attn_result_port.sv $(CHECK_READ_TIMING_SELFTEST)/result_written/attn_result_port.sv
+	$(call check_read_timing_fault,result_written,attn_result_port.sv,read timing: \S+\.u_result took a result word from \S+\.u_result\.u_results at [0-9.]+ ns: its clock rose at [0-9.]+ ns without a read)
+	sed 's/^    \.enable     (chip_enable_q),$$/    .enable     (write_enable_q),/' rtl/lp/attn_sram_256x32.sv \
+	  > $(CHECK_READ_TIMING_SELFTEST)/gate_on_write/attn_sram_256x32.sv
+	! cmp -s rtl/lp/attn_sram_256x32.sv $(CHECK_READ_TIMING_SELFTEST)/gate_on_write/attn_sram_256x32.sv
+	$(call check_read_timing_fault,gate_on_write,attn_sram_256x32.sv,read timing: \S+\.u_sequencer took a query word from \S+\.u_query\.u_staging)
+
+checks: $(if $(LP),check-sram-clocks check-read-timing)
+check-selftest: $(if $(LP),check-sram-clocks-selftest check-read-timing-selftest report-power-selftest)

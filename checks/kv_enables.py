@@ -14,7 +14,6 @@ block than the released pair.
 """
 
 import argparse
-import json
 import os
 import re
 import sys
@@ -27,24 +26,11 @@ BLOCKS = re.compile(r"^KV_BLOCKS (\d+)$")
 
 def count(name, design_path, master, width, models, args):
     """Blocks, read and write enables and bits of one design's workload run."""
-    design = json.load(open(design_path))
-    bench = design["bench"]
-    runs = [run for run in bench["plusargs"] if run.split()[:2] == ["+test=workload", "+case=workload"]]
-    if len(runs) != 1:
-        raise simulate.SimulationError(f"{design_path} lists {len(runs)} plain workload runs, not one")
     binds = os.path.join(args.work, f"{name}_binds.sv")
     with open(binds, "w") as handle:
         handle.write(f"bind {master} attn_kv_enable_probe #(.WIDTH({width})) u_kv_enable_probe (.*);\n")
-    files = design["files"] + models + bench["files"] + [args.probe, binds]
-    missing = [path for path in files if not os.path.isfile(path)]
-    if missing:
-        raise simulate.SimulationError("missing " + ", ".join(missing))
-    log = os.path.join(args.work, f"{name}.log")
-    status, lines = simulate.run(args.sim, files + runs[0].split(), log, args.timeout)
-    verdict = [line for line in lines if line.startswith("BENCH ")]
-    if status != 0 or verdict[-1:] != ["BENCH PASS"]:
-        raise simulate.SimulationError(f"{name}: exit {status}, bench verdict "
-                                       f"{verdict[-1] if verdict else 'missing'}, see {log}")
+    log, lines = simulate.run_workload(name, design_path, models, [args.probe, binds], args.sim, args.work,
+                                       args.timeout)
     macros, blocks = [], []
     for line in lines:
         if line.startswith("KV_ENABLE"):

@@ -1,5 +1,7 @@
 """Runs the simulator on generated benches and cell models made from Liberty."""
 
+import json
+import os
 import re
 import shlex
 import subprocess
@@ -56,3 +58,24 @@ def run(command, files, log, timeout):
     with open(log, "w") as handle:
         handle.write(" ".join(arguments) + "\n" + result.stdout + result.stderr)
     return result.returncode, (result.stdout + result.stderr).splitlines()
+
+
+def run_workload(name, design_path, models, probes, command, work, timeout):
+    """Runs a design file's plain workload run with the given probe files beside its bench, and returns
+    the log's path and the output lines. The run must end on BENCH PASS."""
+    design = json.load(open(design_path))
+    bench = design["bench"]
+    runs = [run for run in bench["plusargs"] if run.split()[:2] == ["+test=workload", "+case=workload"]]
+    if len(runs) != 1:
+        raise SimulationError(f"{design_path} lists {len(runs)} plain workload runs, not one")
+    files = design["files"] + models + bench["files"] + probes
+    missing = [path for path in files if not os.path.isfile(path)]
+    if missing:
+        raise SimulationError("missing " + ", ".join(missing))
+    log = os.path.join(work, f"{name}.log")
+    status, lines = run(command, files + runs[0].split(), log, timeout)
+    verdict = [line for line in lines if line.startswith("BENCH ")]
+    if status != 0 or verdict[-1:] != ["BENCH PASS"]:
+        raise SimulationError(f"{name}: exit {status}, bench verdict "
+                              f"{verdict[-1] if verdict else 'missing'}, see {log}")
+    return log, lines
