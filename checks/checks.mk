@@ -378,26 +378,28 @@ check-gated-column-selftest:
 	  $(check_gated_column) $(CHECK_SELFTEST)/gated_column_far_gate.def $(CHECK_RELEASED_TOP_DEF) --lef $(CHECK_SRAM_LEFS)
 
 # Power by kind and the energy of one block, for release 1.0's sign-off run and the revision's, with the
-# load window's energy where the flat idle-power check has run. A copy of the revision's run without its
-# SRAM rows must fail, since its parts no longer add up to its power.
-power_breakdown = $(python_check) checks/power_breakdown.py --stated fakeram_256x128=5 fakeram7_256x32=2
+# load window's energy where the flat idle-power check has run. A copy of the revision's run without the
+# row of one SRAM must fail, since its parts no longer add up to its power.
+power_breakdown = $(python_check) checks/power_breakdown.py
+power_stated = --stated fakeram_256x128=5 fakeram7_256x32=2
 CHECK_RELEASED_SIGNOFF ?= $(SIGNOFF_OUT)/attn_cluster
 
 .PHONY: report-power report-power-selftest
 report-power:
 	@echo "release 1.0 ($(CHECK_RELEASED_SIGNOFF)):"
 	@$(power_breakdown) $(CHECK_RELEASED_SIGNOFF) $(SIGNOFF_OUT)/attn_tile \
-	  $(if $(wildcard build/flat/logs/power_load.log),--window-log build/flat/logs/power_load.log)
+	  $(if $(wildcard build/flat/logs/power_load.log),--window-log build/flat/logs/power_load.log) $(power_stated)
 	@echo "$(TOP_LEVEL) ($(SIGNOFF_OUT)/$(TOP_LEVEL)):"
 	@$(power_breakdown) $(SIGNOFF_OUT)/$(TOP_LEVEL) $(SIGNOFF_OUT)/attn_tile \
-	  $(if $(wildcard $(FLAT)/logs/power_load.log),--window-log $(FLAT)/logs/power_load.log)
+	  $(if $(wildcard $(FLAT)/logs/power_load.log),--window-log $(FLAT)/logs/power_load.log) $(power_stated)
 
 report-power-selftest:
 	rm -rf $(CHECK_SELFTEST)/power && mkdir -p $(CHECK_SELFTEST)/power/power
 	cp $(SIGNOFF_OUT)/$(TOP_LEVEL)/report.json $(CHECK_SELFTEST)/power/
-	grep -v fakeram $(SIGNOFF_OUT)/$(TOP_LEVEL)/power/instances.tsv > $(CHECK_SELFTEST)/power/power/instances.tsv
+	grep -v '^u_buffer_a\.u_low\.u_macro	' $(SIGNOFF_OUT)/$(TOP_LEVEL)/power/instances.tsv \
+	  > $(CHECK_SELFTEST)/power/power/instances.tsv
 	$(expect_failure) $(CHECK_SELFTEST)/power.log 'the parts add up to [0-9.]+ mW, the run gives [0-9.]+ mW' \
-	  $(power_breakdown) $(CHECK_SELFTEST)/power $(SIGNOFF_OUT)/attn_tile
+	  $(power_breakdown) $(CHECK_SELFTEST)/power $(SIGNOFF_OUT)/attn_tile $(power_stated)
 
 # Its SRAM clocks against their chip enables, and the read-timing checker beside its unchanged bench.
 # The lists are read from the design files only when a target below runs.
