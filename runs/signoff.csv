@@ -79,6 +79,27 @@ attn_cluster_kv256,setup_slack_ns,0
 attn_cluster_kv256,synth_cells,6270
 attn_cluster_kv256,timed_endpoints,17738
 attn_cluster_kv256,wire_length_um,245055
+attn_cluster_lp,bench_block_cycles,308
+attn_cluster_lp,bench_idle_end_ns,7026.5
+attn_cluster_lp,bench_idle_start_ns,5026.5
+attn_cluster_lp,bench_lanes,16
+attn_cluster_lp,bench_load_end_ns,4826.5
+attn_cluster_lp,bench_load_start_ns,2978.5
+attn_cluster_lp,block_cycles_over_lanes,52
+attn_cluster_lp,block_energy_nj,22.7802
+attn_cluster_lp,cell_area_um2,1770.57
+attn_cluster_lp,core_area_um2,88037.1
+attn_cluster_lp,die_area_um2,88037.1
+attn_cluster_lp,excepted_endpoints,188
+attn_cluster_lp,exceptions,18
+attn_cluster_lp,hold_slack_ns,0.009827
+attn_cluster_lp,max_delays_ns,1
+attn_cluster_lp,period_ns,1
+attn_cluster_lp,power_mw,73.9619
+attn_cluster_lp,setup_slack_ns,0
+attn_cluster_lp,synth_cells,5892
+attn_cluster_lp,timed_endpoints,16812
+attn_cluster_lp,wire_length_um,237144
 attn_tile,bench_block_cycles,308
 attn_tile,bench_idle_end_ns,7026.5
 attn_tile,bench_idle_start_ns,5026.5
