@@ -88,11 +88,12 @@ export PLATFORM_DIR TECH_LEF SC_LEFS LIBS_SS LIBS_TT LIBS_FF DONT_USE
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init
 
-# stamp(settings): changes only when the content of the prerequisites, or the settings, change
+# stamp(settings): changes only when the content of the prerequisites, or the settings, change. Levels
+# built side by side share the tile's stamps, so each make writes its own temporary file.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $$new; \
+  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # synthesize(top, folder, rtl, sdc, macro libraries, black boxes)
@@ -350,7 +351,7 @@ ci-eco: bench-eco
 # on its RTL, its top through placement over the 1.0 GHz grade's tile, the early sign-off, and the
 # column, outline and channel checks with their self-tests, once the 1.0 GHz grade's top is placed.
 .PHONY: ci-kv256 ci-kv256-steps
-ci-kv256: place-top
+ci-kv256: place-top views-tile
 	$(MAKE) --keep-going ci-kv256-steps DERIVATIVE=kv256
 
 ci-kv256-steps: check-derived-sdc check-derived-sdc-selftest bench-top early-top check-channels-top \
@@ -366,7 +367,7 @@ ci-kv256-column: place-top
 # placement over the 1.0 GHz grade's tile, the early sign-off, and the channel and column checks, each
 # with its self-test, once the 1.0 GHz grade's top is placed.
 .PHONY: ci-lp ci-lp-steps ci-lp-column
-ci-lp: place-top
+ci-lp: place-top views-tile
 	$(MAKE) --keep-going ci-lp-steps DERIVATIVE=lp
 
 ci-lp-steps: bench-top check-read-timing-selftest check-sram-clocks check-sram-clocks-selftest early-top \
