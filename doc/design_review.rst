@@ -325,3 +325,62 @@ derivative", the whole sign-off of ``attn_cluster_kv256`` with ``--record``).
        read data in a cycle without a read.
      - the bench's runs and sign-off ``gatesim`` on ``attn_cluster_kv256``
      - passes: ``bench`` 16 and ``gatesim`` 24 items
+
+Review of the power-recovery revision
+-------------------------------------
+
+The review of the plan for the revision that gates each SRAM's clock with its chip enable numbers its
+four findings 24 to 27, and the table keeps its numbers. The last column gives the runs of the revision
+(run records "First placement of the power-recovery revision" and "Sign-off of the power-recovery
+revision", the whole sign-off of ``attn_cluster_lp`` with ``--record``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - 24
+     - The released clock gate (ICGx1) cannot drive an SRAM's 25 fF clock pin: 220 ps of slew at TT
+       and 357 ps at SS.
+     - high
+     - The gate drives only the SRAM's buffer, which the tree moves behind it and places beside the
+       gate; stronger gates were read from the kit's tables and not taken (section "The power-recovery
+       revision" of "Floorplan and clocking").
+     - sign-off ``electrical`` and ``clocks`` of ``attn_cluster_lp``; ``make check-flat-lp`` at the
+       macro pins
+     - passes: worst clock slew 23.9 ps at TT, no pin over its limit at any corner
+   * - 25
+     - A gate balanced as a tree sink puts the macro pin outside insertion and skew, and the released
+       tree step stops on an SRAM clock pin that is not on ``clk_core``.
+     - high
+     - The macro pin stays the balanced sink; the level's settings let the tree take the gate's clock
+       pin instead, and the gate taps the register tree up to two nets above its leaf, with the tap and
+       buffer chosen for the registers' mean. The enable path is budgeted against the earlier gate
+       clock.
+     - the flat clock check at every corner; sign-off ``slack`` at the gates' enables at SS
+     - passes: insertion 526.6, 388.6 and 309.5 ps, skew 44.4, 34.3 and 30.9 ps, mean arrival 524.5,
+       379.2 and 296.6 ps; enables +42.6 ps at SS
+   * - 26
+     - With stopped SRAM clocks the bench no longer checks that read data is taken only in the cycle
+       after a read.
+     - medium
+     - A checker bound into the RTL fails a run on any capture of SRAM read data that does not follow a
+       read edge at that macro. Sign-off's design check counts a ``bind`` in a bench file as reaching
+       inside the design, so the checker runs as the project's own check, and sign-off plants the
+       fault ``read_scale_fresh`` and runs that check on it.
+     - ``make check-read-timing-lp`` and its self-test; sign-off ``bench``, ``gatesim``, ``mutants``
+       and ``faults`` on ``attn_cluster_lp``
+     - passes: 12 of 12 runs with the checker; it fails on ``read_scale_fresh`` stuck at 1 and on
+       sign-off's surviving mutant of ``write_enable_q`` in ``u_results``; ``bench`` 16, ``gatesim`` 24,
+       mutants 27 of 30 and 16 of 20, ``faults`` 1 item
+   * - 27
+     - The plan quoted a read-path margin from the 1.2 GHz grade.
+     - low
+     - The records give the read and half-cycle write paths' slack at release 1.0 and on the revision.
+     - ``make report-sram-paths-top`` and ``make report-sram-paths-top-lp`` on the routed tops
+     - at SS: reads 367.2 and 360.2 ps (K/V), writes 87.4 and 102.6 ps (K/V), release 1.0 and revision

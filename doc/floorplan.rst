@@ -563,3 +563,120 @@ clock buffers takes the size that brings its SRAM nearest the registers' mean (B
 without derating) the six SRAM clock pins arrive at 506.5 to 513.7 ps at SS and 294.9 to 303.3 ps at
 FF, the top's registers at a mean of 512.3 and 296.5 ps, and the tiles' registers at 505.8 and
 293.1 ps.
+
+The power-recovery revision
+---------------------------
+
+The revision ``attn_cluster_lp`` keeps release 1.0's die, column, macro places and orientations, tile
+sites, pins, supply pins, feed points and grid. Its settings are ``flow/cluster/lp.tcl``, which every
+stage of the top reads. They add the eight SRAM clock gates, the SRAM branches of the tree and spare
+cells, and change nothing else.
+
+Gate places
+~~~~~~~~~~~
+
+Each wrapper's gate drives its macro's ``clk`` and nothing else, so the floorplan finds it from the
+macro: the driver of the net on the macro's clock pin must be an ICG, and it is fixed just outside the
+SRAM's halo on the side where the pin is, level with the pin (the same query that places the tiles'
+root gates beside their clock pins). The fakeram pins are all on one edge, so the gate lands in the
+logic strip that the pins face: between the two SRAMs of a K/V pair, or in the sequencer strip east of
+the 256x32 stack.
+
+================================ ===================== ======================================
+gate                              place (um)            macro clock pin (um)
+================================ ===================== ======================================
+``u_buffer_a.u_low``              (23.544, 187.110)     (22.324, 187.260), MY, faces east
+``u_buffer_a.u_high``             (25.920, 187.110)     (28.092, 187.260), R0, faces west
+``u_buffer_b.u_low``              (23.544, 85.590)      (22.324, 85.740)
+``u_buffer_b.u_high``             (25.920, 85.590)      (28.092, 85.740)
+``u_buffer_a.u_scale``            (55.782, 142.830)     (54.572, 142.956)
+``u_buffer_b.u_scale``            (55.782, 87.750)      (54.572, 87.756)
+``u_query.u_staging``             (55.782, 187.110)     (54.572, 187.116)
+``u_result.u_results``            (55.782, 43.470)      (54.572, 43.596)
+================================ ===================== ======================================
+
+``make check-gated-column-lp`` compares the placed top with release 1.0's: die, the 561 ports, the
+eight tiles and eight SRAMs at the same places and orientations, and each gate within 3 um of its
+macro's clock pin on the pin's side (1.2 to 2.3 um in the run above).
+
+Driving the macro clock pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released gate module names ICGx1. Driving the macro's 25 fF clock pin it would give, from the
+kit's Liberty tables at 30 ps of input slew (45 ps at SS), 115 ps of delay and 220 ps of slew at TT and
+184 ps and 357 ps at SS, against 60 ps of clock slew allowed at TT. Stronger gates were read from the
+same tables:
+
+============== =========== ===================== ===================== ===============
+gate           area (um2)  TT delay / slew (ps)  SS delay / slew (ps)  SS setup (ps)
+============== =========== ===================== ===================== ===============
+ICGx1          0.262       115 / 220             184 / 357             57
+ICGx4          0.306       50 / 59               77 / 95               60
+ICGx5          0.321       48 / 50               73 / 80               61
+ICGx8DC        0.700       32 / 31               49 / 50               108
+============== =========== ===================== ===================== ===============
+
+ICGx4 leaves no room for the wire at TT, the DC gates need twice the enable setup, and every gate but
+ICGx1 would need a bench model, which the bench's model set does not have. The revision keeps
+``attn_clock_gate`` and moves the per-SRAM buffer of the released tree behind it: the ICGx1 drives only
+the buffer's input, and the buffer, beside the gate, drives the pin. The worst slew at a register or
+macro clock pin in sign-off is 23.9 ps at TT.
+
+SRAM branches of the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The balanced sink of each branch stays the macro's clock pin, and the gate and its buffer are delay on
+that branch. The tree step takes each gate's clock pin off ``clk_core`` before the tree is built (the
+released step takes the SRAM clock pin off, and stops on one that is not on ``clk_core`` directly
+unless the level's settings set ``gated_srams``), and hangs it on the register tree afterwards. A
+branch through gate and buffer is about 40 ps later than a single buffer, so the gate may tap the net
+of its nearest leaf or one of the two nets above it. Every tap is tried with every buffer size (BUFx4 to
+BUFx24) on global routes, and the pair that brings the macro pin nearest the mean of the top's
+registers at SS and FF is kept. Every gate took the net one above its leaf:
+
+================================ ===================== =========== =========================
+SRAM                              gate's clock net      buffer      from the registers' mean
+================================ ===================== =========== =========================
+``u_buffer_a.u_low``              clknet_leaf_2         BUFx24      1.1 ps
+``u_buffer_a.u_high``             clknet_leaf_2         BUFx24      1.4 ps
+``u_buffer_b.u_low``              clknet_leaf_0         BUFx24      3.1 ps
+``u_buffer_b.u_high``             clknet_leaf_0         BUFx4       5.7 ps
+``u_buffer_a.u_scale``            clknet_leaf_2         BUFx12f     9.6 ps
+``u_buffer_b.u_scale``            clknet_leaf_0         BUFx24      1.9 ps
+``u_query.u_staging``             clknet_leaf_2         BUFx12f     5.3 ps
+``u_result.u_results``            clknet_leaf_4         BUFx4       8.0 ps
+================================ ===================== =========== =========================
+
+On the routed top (``5_2_route_clock.rpt``, without derating) the eight SRAM clock pins arrive at 501.4
+to 517.4 ps at SS and 282.6 to 295.4 ps at FF (means 508.7 and 289.7 ps), against release 1.0's 503.0
+to 510.8 and 292.1 to 300.9 ps (means 507.3 and 296.6 ps). The delay line has 12 buffers, one fewer
+than release 1.0's, since the spare groups load the register tree.
+
+Enable and SRAM paths
+~~~~~~~~~~~~~~~~~~~~~
+
+The enable runs from the falling-edge chip-enable flop to the gate's ENA, and the gate's clock now
+arrives earlier than the registers by the branch delay, about 110 ps at SS. Half the period less that
+lead, the gate's 57 to 68 ps of setup, the 30 ps of uncertainty and the derates would leave about
+180 ps for a flop clocked at the registers' mean with a short wire. In the layout the chip-enable flops
+sit on late leaves of the register tree (up to 605 ps at SS against a mean of 525 ps), and repair put
+three buffers between each flop's QN and the inverter that drives ``ce_in`` and ENA, because the same QN
+also feeds the next flop of its scan chain. The enable paths are the top's worst setup paths: in
+sign-off the five worst ``clk_core`` paths at SS are enables, from 42.6 ps (``u_buffer_a.u_low``) to
+67.0 ps, where release 1.0's worst setup path in sign-off had 89.1 ps. The flop's own input path, which has the other half of
+the cycle, keeps 98 to 183 ps, so moving the flop to an earlier clock would only shift the shortfall.
+Hold at the gate has half a period and keeps over 600 ps at FF.
+
+The read paths (macro clock to the sequencer or the result port's registers) and the half-cycle write
+paths (launch flop to macro pin), on the routed top at SS (``make report-sram-paths-top``, worst over
+the SRAMs of each kind, flow parasitics):
+
+================================ =================== ===================
+path (SS)                         release 1.0         revision
+================================ =================== ===================
+read, K/V                         367.2 ps            360.2 ps
+read, scale, query and result     492.0 ps            487.5 ps
+write, K/V                        87.4 ps             102.6 ps
+write, scale, query and result    89.3 ps             94.7 ps
+enable                            none                31.4 ps
+================================ =================== ===================

@@ -150,6 +150,52 @@ registers (ID included, 0x4154_1001, so software cannot tell the two apart and n
 (308 a block), the modes, clock names, port budgets and constraints apart from the SRAM derate, and the
 balancing at the mean arrival, which moves by -0.2, +1.5 and +2.7 ps at SS, TT and FF.
 
+The power-recovery revision
+---------------------------
+
+The revision ``attn_cluster_lp`` is the 1.0 GHz cluster with each SRAM clocked only in the cycles where
+it is accessed, for a chip that wants the cluster's power lower with nothing else changed. Its
+hand-off is ``build/handoff_lp`` (``make handoff-lp``), with the released 1.0 GHz tile's views, which it
+uses unchanged. The figures come from the run record "Sign-off of the power-recovery revision".
+
+What differs for the chip:
+
+- **Power.** The SRAM clocks stop while a macro is not accessed, so the cluster draws 74.0 mW on the
+  workload at TT in place of 91.9 mW, 22.8 nJ a block in place of 28.3 nJ. The saving lies in the SRAM
+  clock pins, which the kit's views charge at every edge. Those views are typical only, so the saving
+  is an estimate of the views and not of a memory compiler's macro. For IR the SRAMs keep 5 and 2 mW
+  each, since an access draws what it did.
+- **Scan.** Chains 32 and 33 of the top hold 1,239 and 1,240 flops (release 1.0: 1,227 and 1,228),
+  the spare flops among their additions. The other chains, the ports, the clocks of each chain and the
+  polarities of the shift are release 1.0's. Every SRAM clock gate's test enable is on ``scan_en``, so
+  every macro is clocked in shift as before.
+- **Spare cells.** 24 groups in the column, listed in ``attn_cluster_spares.txt``, as in the 1.2 GHz
+  grade.
+- **Input loads.** The port buffers and their wires are new, so the inputs' capacitances in the
+  Liberty differ from release 1.0's: at SS, 198 inputs are more than 0.01 fF higher and 110 lower, the
+  highest ``scan_in[5]`` at 10.63 fF (release 1.0's highest, ``scan_in[9]``, 11.68 fF). The budgets and
+  the driver and load that the constraints assume are unchanged.
+
+======================================== ============================ ============================
+item                                     release 1.0                  revision
+======================================== ============================ ============================
+power at TT on the workload              91.9 mW                      74.0 mW
+energy of one block, whole workload run  28.3 nJ                      22.8 nJ
+energy of one block, load window         32.8 nJ                      27.5 nJ
+SRAM clock and input pins (Liberty)      21.7 mW                      3.9 mW
+supply current at 0.70 V                 131 mA                       106 mA
+mean arrival at the top's registers (SS  525.7 / 379.8 / 296.7 ps     524.5 / 379.2 / 296.6 ps
+/ TT / FF)
+latest register (SS / TT / FF)           527.3 / 390.0 / 310.8 ps     526.6 / 388.6 / 309.5 ps
+skew across the cluster, SS              41.0 ps                      44.4 ps
+static drop, tile and top                0.07% + 1.24% = 1.31%        0.068% + 0.820% = 0.889%
+======================================== ============================ ============================
+
+What stays release 1.0's: the outline (463.158 x 190.080 um), the LEF abstract, which is release 1.0's
+byte for byte (561 pins), the supply pins and the 207 feed points of each net, the ports, the registers
+(ID 0x4154_1001), the cycles (308 a block), the modes, clock names, port budgets and constraints, which
+are release 1.0's files, and the balancing at the mean arrival.
+
 Outline and pins
 ----------------
 

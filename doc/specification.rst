@@ -381,6 +381,55 @@ chip-enable cycles on the workload instead: 128 reads and 128 writes a block in 
 256 and 256 in release 1.0's pair, 32,768 bits read and written a block in both. The SRAM power for IR
 is 10 mW for each 256x256, the two 5 mW 256x128 that it replaces, so the column stays at 28 mW.
 
+A power-recovery revision with gated SRAM clocks
+------------------------------------------------
+
+The revision ``attn_cluster_lp`` is the 1.0 GHz cluster with each SRAM clocked only in the cycles where
+it is accessed. Its macro is the released 1.0 GHz tile, ``attn_tile``, unchanged. The SRAMs' views
+charge 1.345 pJ at every rising and every falling clock edge whatever the chip enable does, so in
+release 1.0 the eight clock pins draw about 21.5 mW of the cluster's 91.9 mW on the workload, while a
+K/V 256x128 is accessed in about 128 cycles of a block's 308, a scale SRAM in 32, and none at idle.
+
+The two wrappers keep their module names and ports in second files (``rtl/lp/attn_sram_256x128.sv``
+and ``rtl/lp/attn_sram_256x32.sv``), which only the revision's design file,
+``designs/attn_cluster_lp.json``, lists. Each clocks its macro through ``attn_clock_gate``, the
+released ICGx1 gate. The gate's enable is the chip enable as launched on the falling edge, the flop
+output that also drives the macro's ``ce_in``. The gate's latch is open while the clock is low and holds
+the enable over the high phase, so the macro sees a rising edge in exactly the cycles where it samples
+``ce_in`` high. The test enable is tied low in the RTL and joins ``scan_en`` at scan insertion, like
+every other gate's, so shift clocks every macro. The address, write data, write enable and chip enable
+launch flops still run in every cycle, since the kit's only clock gate is for rising-edge flops.
+
+A macro whose clock stops keeps its read data. The design takes SRAM read data only in the cycle after
+an enabled read edge of that macro, at these four places:
+
+============================ ============================ ============================================
+read data                    taken by                     when
+============================ ============================ ============================================
+K/V low and high halves      sequencer, ``stream_data``   ``read_valid``, one cycle after
+                                                          ``streaming`` issued the read
+scale word of buffer A or B  sequencer, ``scale_word``    ``read_scale_fresh``, one cycle after
+                                                          ``scale_read``, else ``scale_hold``
+query word (Q staging)       sequencer, ``stream_qdata``  ``read_qvalid`` without ``read_qscale``, one
+                                                          cycle after ``sending``
+result word                  result port, ``staging``     ``captured``, one cycle after
+                                                          ``read_enable``
+============================ ============================ ============================================
+
+The ports see the same beats cycle for cycle as in release 1.0, and the testbench runs
+unchanged. Its SRAM models make read data unknown after an edge without a read, which was the bench's
+only check of this timing and no longer occurs with a stopped clock. The revision's bench files
+therefore add a checker (``checks/read_timing_checker.sv``), bound beside the testbench, that fails a
+run when any of the four captures above takes data in a cycle that does not follow an enabled read
+edge at that macro's own clock pin.
+
+For the chip it is a drop-in for release 1.0's cluster. The ports, registers (ID 0x4154_1001), cycles
+(308 a block, throughput 52), tile, outline, signal pins, supply pins, feed points, modes, clock names,
+port prefixes, scan ports, constraints and the mean clock arrival at the top's registers are release
+1.0's. What differs is the power, the lengths of the top's two ``clk_core`` chains (spare flops), and
+that the SRAM clocks stop while the cluster is idle. The saving rests on the SRAMs' typical-only
+Liberty views and is an estimate of those views.
+
 Resets
 ------
 
