@@ -297,6 +297,24 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 on 188 of 940 windows
      - 11,786 cells, 1,935.7 um2, 86.54 mW with the tiles
+   * - ``lp_first_placement.rst``
+     - top, power-recovery revision
+     - routed, two runs of the tree's SRAM branches; tap and buffer searched kept
+     - +50.0 at placement (ideal clocks); +16.4 after the tree (a gate's enable)
+     - 0
+     - +10.1 (FF, flow)
+     - 1 gcell edge
+     - 0 (router)
+     - 9,016 cells at placement, column 57.2% of 2,639.6 um2
+   * - ``lp_signoff.rst``
+     - top, power-recovery revision
+     - SIGNOFF PASS, with ``--record``; own checks pass
+     - +42.6 func, 0 in shift
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0 on 188 of 940 windows
+     - 11,217 cells, 1,770.6 um2, 73.96 mW with the tiles
    * - ``release_1_3.rst``, all six levels
      - tiles and tops, both grades, revision 2 and the 256x256 derivative
      - SIGNOFF PASS under the release bars, clean clone
@@ -306,3 +324,12 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 on 188 of 940 windows in the derivative
      - released hand-offs byte for byte release 1.2's; the derivative's layout as in its ``--record`` run
+   * - ``release_1_4.rst``, all seven levels
+     - tiles and tops, both grades, revision 2, the 256x256 derivative and the power-recovery revision
+     - SIGNOFF PASS under the release bars, clean clone
+     - as the levels' own runs; +42.6 func in the revision
+     - 0
+     - as the levels' own runs; +9.8 (FF) in the revision
+     - 0
+     - 0 on 188 of 940 windows in the revision
+     - released hand-offs byte for byte release 1.3's; the revision's as in its ``--record`` run
