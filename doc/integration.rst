@@ -444,12 +444,12 @@ reset released                   first access
 
 A bring-up sequence therefore starts both clocks, holds both resets low for at least 40 ns, releases
 them, writes ``CTRL.ENABLE`` over APB (it reaches the core within three ``clk_core`` cycles) and starts
-loading. ``STATUS.CORE_RESET`` shows the core's reset within three ``pclk`` cycles. An APB reset
-alone clears ``CTRL.ENABLE``, so the next group waits until it is written again. What each reset does
-alone, in mid-traffic, is in the section "Resets" of "Cluster interface".
+loading. An APB reset alone clears ``CTRL.ENABLE``, so the next group waits until it is written
+again. When ``STATUS.CORE_RESET`` follows the core's reset is in the section "APB registers" of
+"Cluster interface", and what each reset does alone, in mid-traffic, in its section "Resets".
 
-With ``test_mode`` at 1 both resets bypass their synchronizers and reach the reset logic directly, and
-the tester changes them only while the clocks are stopped.
+With ``test_mode`` at 1 both resets bypass their synchronizers, which moves the edges as the section
+"Resets" of "Cluster interface" gives, and the tester changes them only while the clocks are stopped.
 
 Scan and test
 -------------

@@ -102,7 +102,8 @@ Rate
 Key and value beats are taken at one beat per cycle. A query beat or a scale beat is written as
 eight 32-bit words, so it holds the port for eight cycles, and the query-scale beat takes one
 cycle. A block therefore occupies the port for 160 cycles and a group's query for 129 cycles, both
-well inside the 308 cycles of a block on the stream. ``s_load_tready`` is also low while the buffer
+well inside the 308 cycles of a block on the stream. These are the port's write times. Its two-entry
+input FIFO can take beats up to two ahead of them. ``s_load_tready`` is also low while the buffer
 that a beat goes to is busy (see `Shared buffers`_), so it can drop at any beat.
 
 Order errors
@@ -116,11 +117,13 @@ on the beat:
   interrupts is dropped.
 - Any other beat is dropped, and so is every following beat until one that starts a group.
 
-Dropped beats are still accepted, so the sender never stalls on them. Blocks of the dropped group
-that were complete before the error stay in the buffers. If the error comes before the dropped
-group's first block is complete, nothing of that group reaches the tiles and later groups are not
-affected. Otherwise its complete blocks are streamed, no results come out for it, and the results
-of the next group are undefined. The host should apply a core reset after it sees ``ERROR.LOAD``.
+Dropped beats are still accepted, so the sender never stalls on them. Beats that the port drops
+while it waits for a group start, after a core reset or an order error, do not set ``ERROR.LOAD``. A
+group start that carries group end or TLAST still sets it and begins its group. Blocks of the
+dropped group that were complete before the error stay in the buffers. If the error comes before
+the dropped group's first block is complete, nothing of that group reaches the tiles and later
+groups are not affected. Otherwise its complete blocks are streamed, no results come out for it,
+the results of the next group are undefined, and later groups are not affected. The host should apply a core reset after it sees ``ERROR.LOAD``.
 
 Result port
 -----------
@@ -136,9 +139,10 @@ beat           content
 63             also ``m_result_tlast``
 ============== =================================================================
 
-For example, beat 13 holds row 1, dimensions 40 to 47. Groups come out in load order. A ready
-port takes one beat every four cycles at most, because each beat is four reads of the results
-SRAM, so a group takes 256 cycles to read out.
+For example, beat 13 holds row 1, dimensions 40 to 47. Groups come out in load order. With
+``m_result_tready`` held high a beat comes every four cycles, because each beat is four reads of the
+results SRAM, so a group takes 256 cycles to read out. A beat that waited for ``m_result_tready`` can
+be followed by the next one in the next cycle.
 
 The results buffer holds one group. The tiles drain a group into it over 256 cycles, starting
 about 35 cycles after the group's last value beat enters the tile chain, and the first result beat
@@ -225,21 +229,25 @@ later, and no group starts while ``ENABLE`` is 0. A write to ``CTRL`` reaches th
 ``clk_core`` cycles.
 
 ``BUSY`` is 1 from the first beat of a group at the load port until the group's final result beat
-is accepted, and while any block or query of it is held in the buffers. Both STATUS bits read 0
+is accepted, and while any block or query of it is held in the buffers. A dropped group counts only
+while complete blocks of it are held or streamed. Both STATUS bits read 0
 when the cluster is idle out of reset.
 
 STATUS, GROUPS, ``ERROR.LOAD`` and ``ERROR.NAN`` come from the core through a request and acknowledge handshake
 that repeats every three or four ``pclk`` cycles. A change in the core shows in the registers within
 eight ``pclk`` cycles. Across an APB reset it shows within eleven ``pclk`` cycles after the reset is
 released, and which of the rounds around the reset the registers keep is not fixed. ``CORE_RESET`` passes a two-flop
-synchronizer instead and shows within three ``pclk`` cycles of the core's reset.
+synchronizer instead and shows within three ``pclk`` cycles after the core logic is reset (edge 4 of
+the table in `Resets`_).
 
 Resets
 ------
 
 ``core_rst_n`` resets the core domain: the load port, the buffers' state, the sequencer, the tiles,
 the drain collector and the result port. ``presetn`` resets the APB registers. Either can be applied
-alone and at any time. Both clocks must run while a reset is applied. Each reset must stay low for
+alone and at any time. Both clocks must run while a reset is applied. Either clock may stop outside
+reset. A change in the core while ``pclk`` is stopped shows in the registers within eleven ``pclk``
+cycles after ``pclk`` runs again. Each reset must stay low for
 at least four cycles of its own clock, and ``core_rst_n`` also for at least four ``pclk`` cycles,
 so that STATUS and GROUPS follow it.
 
@@ -259,7 +267,8 @@ edge    what happens
 After release, the logic leaves reset on the third edge and ``s_load_tready`` rises on the fourth.
 The first beat is taken on the fifth edge at the earliest. The APB port behaves alike: a transfer
 started in the first ``pclk`` cycle after release sees ``apb_pready`` rise on the fourth edge and
-then completes normally.
+then completes normally. With ``test_mode`` at 1 the synchronizers are bypassed, so every edge of
+the table comes two edges earlier, and so does every edge after release.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -327,7 +336,8 @@ an APB write to CTRL and a group start                  The group starts if the 
 ======================================================= =====================================================
 
 The load port holds key and value data for four blocks, in the order A0, B0, A1, B1 of the two
-buffers A and B, and two query sets. While the sequencer streams a block from buffer A, the load
+buffers A and B, and two query sets. Its two-entry input FIFO takes up to two beats more, which wait
+there until their buffer is free. While the sequencer streams a block from buffer A, the load
 port fills buffer B freely, so a full-rate sender keeps it fed.
 
 Throughput

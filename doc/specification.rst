@@ -44,8 +44,8 @@ arrives transposed, so a row *d* of V holds dimension *d* of 32 keys with one sc
 rotated by a fixed 64-point Hadamard transform, which cancels in the scores, and the softmax scale and
 log2 e are already folded into Q. A probability is therefore ``exp2(s - m)``.
 
-Results are 64 BF16 values per query row, rounded to nearest even. A row with a NaN input or an FP32
-overflow anywhere in its computation gives 0x7FC0 in all 64 places.
+Results are 64 BF16 values per query row, rounded to nearest even. A row with a NaN input, or with an
+overflow that the table "NaN rows" of "Numerics" lists, gives 0x7FC0 in all 64 places.
 
 Operation
 ---------
