@@ -917,6 +917,10 @@ module attn_cluster_tb;
     apb_read(ERROR_ADDR, data);
     if (data[0] !== 1'b0)
       fail("ERROR.LOAD set again without a load error");
+
+    // Group start beats with a wrong flag, first while the port waits after the core reset
+    apb_write(CTRL_ADDR, 32'h1);
+    check_start_flags();
   endtask
 
   // Run 9: one group of one block, each port used in the first cycle after its reset
@@ -928,6 +932,53 @@ module attn_cluster_tb;
     apb_write(CTRL_ADDR, 32'h1);
     wait_results(result_count);
     check_settled(group_count);
+  endtask
+
+  // A group start beat that also carries group end or TLAST does not match the beat order, so it
+  // sets ERROR.LOAD, and as a group start it begins a new group, here followed by the rest of that
+  // group. Once while the port waits for a group start, once after a complete group and once in
+  // the middle of one. The case's vectors are copied behind those already used.
+  task automatic check_start_flags();
+    int next;
+    int segment_start [3];
+    int segment_end [3];
+    int results_before;
+    logic [31:0] groups_before;
+    logic [263:0] flagged;
+
+    apb_read(GROUPS_ADDR, groups_before);
+    results_before = result_index;
+    next = load_end;
+    for (int copy = 0; copy < 3; copy++) begin
+      segment_start[copy] = next;
+      if (copy == 2)
+        for (int beat = 0; beat < 30; beat++)
+          load_beats[next++] = load_beats[beat];
+      flagged = load_beats[0];
+      flagged[260] = copy != 1;
+      flagged[261] = copy != 0;
+      load_beats[next++] = flagged;
+      for (int beat = 1; beat < load_count; beat++)
+        load_beats[next++] = load_beats[beat];
+      segment_end[copy] = next;
+      for (int beat = 0; beat < result_count; beat++)
+        expected_beats[results_before + copy * result_count + beat] = expected_beats[beat];
+    end
+
+    for (int copy = 0; copy < 3; copy++) begin
+      result_end = results_before + (copy + 1) * result_count;
+      load_next = segment_start[copy];
+      load_end = segment_end[copy];
+      last_progress = cycle;
+      load_run = 1'b1;
+      wait_results(result_end);
+      apb_poll(ERROR_ADDR, 32'h1, 32'h1, "ERROR.LOAD after a group start beat with group end or TLAST");
+      apb_write(ERROR_ADDR, 32'h1);
+      apb_expect(ERROR_ADDR, 32'h1, 32'h0, "ERROR.LOAD after writing 1");
+    end
+    apb_poll(GROUPS_ADDR, 32'h0000_FFFF, (groups_before + 32'(3 * group_count)) & 32'hFFFF,
+             "GROUPS after the groups with a flagged start beat");
+    apb_poll(STATUS_ADDR, 32'h3, 32'h0, "STATUS once every result is read");
   endtask
 
   initial begin
