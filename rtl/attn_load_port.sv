@@ -144,22 +144,39 @@ module attn_load_port (
 
   // expect_start and block_end mark the first query beat and the last value-scale beat.
   // They are kept as flops to keep the write decision short.
-  assign group_start = head_start && head_kind == 3'd0;
-  assign in_order = head_kind == state
-                 && head_start == expect_start
-                 && head_last == block_end
-                 && (block_end || !head_end);
+  logic beat_matches;
+  logic restarted;
 
-  // A group start out of place drops the group it interrupts and begins a new one.
+  assign group_start = head_start && head_kind == 3'd0;
+  assign beat_matches = head_kind == state
+                     && head_start == expect_start
+                     && head_last == block_end
+                     && (block_end || !head_end);
+  // A group start that began a new group is written as its query beat 0, whatever its
+  // group-end and TLAST flags, and is not checked again.
+  assign in_order = restarted || beat_matches;
+
+  // A group start out of place drops the group it interrupts and begins a new one. While the
+  // port waits for a group start, dropped beats are no order error, but a group start with
+  // group end or TLAST is.
   logic discarding;
   logic order_error;
   logic restart;
   logic drop;
 
   assign discarding = state == DISCARD;
-  assign order_error = head_valid && !discarding && !in_order;
+  assign order_error = head_valid && (discarding ? group_start && (head_end || head_last) : !in_order);
   assign restart = head_valid && group_start && (discarding || !in_order);
   assign drop = head_valid && !group_start && (discarding || !in_order);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      restarted <= 1'b0;
+    else if (restart)
+      restarted <= 1'b1;
+    else if (pop)
+      restarted <= 1'b0;
+  end
 
   // writes
   logic kv_state;
