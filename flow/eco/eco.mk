@@ -135,9 +135,9 @@ $(ECO)/final/attn_cluster_spares.txt: $(TOP)/final/attn_cluster_spares.txt $(ECO
 .PHONY: eco-spares-selftest
 eco-spares-selftest: $(ECO)/final/attn_cluster.v
 	mkdir -p $(ECO_SELFTEST)
-	sed 's/^spare_1_nor_0   A=_00978_/spare_1_nor_0   A=_00979_/' $(ECO_SPARES) > $(ECO_SELFTEST)/spares_moved.txt
+	sed 's/^spare_1_nor_0   A=_01011_/spare_1_nor_0   A=_01012_/' $(ECO_SPARES) > $(ECO_SELFTEST)/spares_moved.txt
 	! cmp -s $(ECO_SPARES) $(ECO_SELFTEST)/spares_moved.txt
-	$(expect_failure) $(ECO_SELFTEST)/spares_moved.log 'spare_1_nor_0.A is on _00978_ in the netlist, not _00979_' \
+	$(expect_failure) $(ECO_SELFTEST)/spares_moved.log 'spare_1_nor_0.A is on _01011_ in the netlist, not _01012_' \
 	  python3 -B flow/eco/spare_list.py $(TOP)/final/attn_cluster_spares.txt $(ECO_SELFTEST)/spares_moved.txt \
 	  --netlist $< --output $(ECO_SELFTEST)/spares_moved_list.txt
 
