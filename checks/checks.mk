@@ -377,7 +377,7 @@ check-gated-column-selftest:
 	$(expect_failure) $(CHECK_SELFTEST)/gated_column_far_gate.log 'u_buffer_a.u_scale.u_clock_gate.u_icg is [0-9.]+ um from the clock pin' \
 	  $(check_gated_column) $(CHECK_SELFTEST)/gated_column_far_gate.def $(CHECK_RELEASED_TOP_DEF) --lef $(CHECK_SRAM_LEFS)
 
-# Power by kind and the energy of one block, for release 1.0's sign-off run and the revision's, with the
+# Power by kind and the energy of one block, for the 1.0 GHz grade's sign-off run and the revision's, with the
 # load window's energy where the flat idle-power check has run. A copy of the revision's run without the
 # row of one SRAM must fail, since its parts no longer add up to its power.
 power_breakdown = $(python_check) checks/power_breakdown.py
@@ -386,7 +386,7 @@ CHECK_RELEASED_SIGNOFF ?= $(SIGNOFF_OUT)/attn_cluster
 
 .PHONY: report-power report-power-selftest
 report-power:
-	@echo "release 1.0 ($(CHECK_RELEASED_SIGNOFF)):"
+	@echo "1.0 GHz grade ($(CHECK_RELEASED_SIGNOFF)):"
 	@$(power_breakdown) $(CHECK_RELEASED_SIGNOFF) $(SIGNOFF_OUT)/attn_tile \
 	  $(if $(wildcard build/flat/logs/power_load.log),--window-log build/flat/logs/power_load.log) $(power_stated)
 	@echo "$(TOP_LEVEL) ($(SIGNOFF_OUT)/$(TOP_LEVEL)):"
