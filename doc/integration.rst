@@ -8,8 +8,9 @@ routed and signed off, so the chip sees the cluster as one macro with a fixed cl
 port budgets and a known share of the static IR drop. This page gives what chip integration needs to place,
 power, clock, constrain and test it.
 
-Figures come from the run records named beside them, mostly "Release 1.0", the release run of both
-levels, and from the final DEF and LEF of that run. The SRAM views are typical-only, so every
+Figures come from the run records named beside them, mostly "Release 1.5", the release run of every
+level, whose tiles are those of releases 1.0 and 1.1 byte for byte, and from the final DEF and LEF of
+that run. The SRAM views are typical-only, so every
 figure that rests on them (timing through an SRAM, SRAM power, and the IR drop that follows from it) is
 an estimate.
 
@@ -23,8 +24,8 @@ The 1.2 GHz grade
 The faster part of the chip runs ``clk_core`` at 1.2 GHz (0.833 ns) and takes ``attn_cluster`` of the
 1.2 GHz grade (``build/handoff_1200``). Its outline, signal pins, supply pins and feed points are those
 of the 1.0 GHz grade, and both grades' LEF abstracts are equal pin for pin, so the chip's floorplan,
-power grid, clock tree and software take either one unchanged. The figures come from the run records
-"Sign-off of the 1.2 GHz grade" and "Release 1.1", whose release run rebuilt the same layouts.
+power grid, clock tree and software take either one unchanged. The figures come from the run record
+"Release 1.5".
 
 ======================================== ============================ ============================
 item                                     1.0 GHz grade                1.2 GHz grade
@@ -34,18 +35,18 @@ load port budget, max (in and out)       400 ps                       334 ps
 result port budget, max (in and out)     450 ps                       375 ps
 scan ports of ``clk_core``, func         500 ps                       417 ps
 crossings and reset inputs, bound        1,000 ps                     833 ps
-mean arrival at the top's registers      525.7 / 379.8 / 296.7 ps     521.8 / 378.2 / 296.8 ps
+mean arrival at the top's registers      522.5 / 378.3 / 296.3 ps     525.2 / 380.0 / 297.6 ps
 (SS / TT / FF)
-latest register (SS / TT / FF)           527.3 / 390.0 / 310.8 ps     534.4 / 394.7 / 315.8 ps
-skew across the cluster, SS              41.0 ps                      48.1 ps
-power at TT on the workload              91.9 mW                      112.5 mW
+latest register (SS / TT / FF)           522.8 / 386.2 / 307.6 ps     534.0 / 394.2 / 314.8 ps
+skew across the cluster, SS              37.7 ps                      44.6 ps
+power at TT on the workload              91.8 mW                      112.5 mW
 supply current at 0.70 V                 131 mA                       161 mA
-static drop, tile and top                0.07% + 1.24% = 1.31%        0.076% + 1.207% = 1.282%
-left to the chip grid of the 2%          0.69%                        0.718%
+static drop, tile and top                0.07% + 1.17% = 1.24%        0.076% + 1.209% = 1.284%
+left to the chip grid of the 2%          0.76%                        0.716%
 ======================================== ============================ ============================
 
 The APB port and the shift mode are the same in both grades. A chip that balances its clusters at the
-mean arrival sees the 1.2 GHz grade 3.9 ps earlier at SS than the 1.0 GHz grade, which the outside share
+mean arrival sees the 1.2 GHz grade 2.7 ps later at SS than the 1.0 GHz grade, which the outside share
 of each budget has to cover as described under "Balancing 32 clusters". At the 1.2 GHz grade's
 activity the 32 clusters draw about 3.6 W.
 
@@ -84,24 +85,23 @@ Liberty (capacitance in fF):
 ======================= ============ ============ ============ ============
 input                   SS, rev. 1   SS, rev. 2   FF, rev. 1   FF, rev. 2
 ======================= ============ ============ ============ ============
-``apb_pwdata[1]``       0.0086       2.6197       0.0086       2.6902
-``apb_pwrite``          0.7351       1.7487       0.8409       1.9249
-``s_load_tdata[251]``   1.4489       1.5162       1.5415       1.6088
-``s_load_tdata[141]``   1.6909       1.7362       1.7835       1.8289
-``s_load_tuser[3]``     1.2445       1.2830       1.3674       1.4059
-``s_load_tdata[158]``   1.7258       1.7550       1.8184       1.8477
+``apb_pwdata[1]``       0.0090       3.0612       0.0090       3.1318
+``apb_pwrite``          0.7214       1.7822       0.8272       1.9585
+``s_load_tdata[252]``   1.5853       1.6855       1.6779       1.7782
+``s_load_tdata[33]``    1.4854       1.5341       1.5781       1.6268
+``scan_in[11]``         5.2817       5.3140       5.3523       5.3846
 ======================= ============ ============ ============ ============
 
-For comparison, ``apb_pwdata[0]``, which has a port buffer of its own, reads 0.6602 fF at SS and
-0.7831 fF at FF in revision 2. The four load port inputs gain 0.03 to 0.07 fF in revision 2's
-extraction. Another 37 inputs differ by 0.009 fF or less (the most is ``scan_in[5]``, 5.0806 against
-5.0894 fF at SS), and the other 316 inputs are equal.
+For comparison, ``apb_pwdata[0]``, which has a port buffer of its own, reads 0.6696 fF at SS and
+0.7925 fF at FF in revision 2. The other three inputs gain 0.03 to 0.10 fF in revision 2's
+extraction. Another 24 inputs differ by 0.009 fF or less at SS (the most is ``apb_pstrb[0]``), and the
+other 332 inputs are equal.
 
 Scan differs in two chains. The flop that holds ``ERROR.NAN`` is a ``clk_core`` spare (group 19's)
 moved to ``pclk`` in metal. It left chain 32, which now closes around its old place, and joined chain
-34 between ``u_crossing.apb_groups[14]`` and ``u_crossing.apb_groups[15]``. Chain 32 is therefore one
-flop shorter and chain 34 one longer, and both change polarity (see `Scan and test`_). The tile chains
-and chain 33 are those of revision 1, so a tester program for revision 1 needs only chains 32 and 34
+34 between ``u_crossing.request`` and ``u_crossing.apb_groups[7]``. Chain 32 is therefore one flop
+shorter and chain 34 one longer, and both change polarity (see `Scan and test`_). The tile chains and
+chain 33 are those of revision 1, so a tester program for revision 1 needs only chains 32 and 34
 changed.
 
 The 256x256 derivative
@@ -110,8 +110,7 @@ The 256x256 derivative
 The derivative ``attn_cluster_kv256`` is the 1.0 GHz cluster with each K/V buffer held in one
 fakeram7_256x256 in place of two fakeram_256x128, for a chip that takes every SRAM from the fakeram7
 family. Its hand-off is ``build/handoff_kv256`` (``make handoff-kv256``), with the released 1.0 GHz tile's
-views, which it uses unchanged. The figures come from the run record "Sign-off of the 256x256
-derivative".
+views, which it uses unchanged. The figures come from the run record "Release 1.5".
 
 What differs for the chip:
 
@@ -120,35 +119,36 @@ What differs for the chip:
   the SRAMs as black boxes, since the kit has no layout for them, so the chip's GDS merge needs the
   fakeram7_256x256 layout where release 1.0 needed the fakeram_256x128. For IR each 256x256 counts
   10 mW, the 28 mW of the column unchanged.
-- **Scan.** Chains 32 and 33 of the top hold 1,358 flops each (release 1.0: 1,227 and 1,228), the 256
-  high-half flops and 23 spare flops among their additions; chain 34 (60 flops, ``pclk``) and the tile
-  chains 0 to 31 are release 1.0's, and so are the ports, the clocks of each chain and the polarities of
-  the shift. A tester program for release 1.0 needs the lengths of chains 32 and 33 changed.
+- **Scan.** Chains 32 and 33 of the top hold 1,358 and 1,359 flops (the 1.0 GHz grade: 1,228 each),
+  the 256 high-half flops and 23 spare flops among their additions, and chain 33 inverts; chain 34 (60
+  flops, ``pclk``) and the tile chains 0 to 31 are the 1.0 GHz grade's, and so are the ports and the
+  clocks of each chain. A tester program for the 1.0 GHz grade needs chains 32 and 33 changed.
 - **Spare cells.** 23 groups in the column, listed in ``attn_cluster_spares.txt``, as in the 1.2 GHz grade.
-- **Input loads.** The port buffers and their wires are new, so the inputs' capacitances in the
-  Liberty differ from release 1.0's: at SS, 164 inputs are more than 0.01 fF higher and 135 lower. The
-  highest are ``scan_in[0]`` at 5.17 fF (release 1.0's highest, ``scan_in[9]``, 11.68 fF), ``pclk`` at
-  4.05 fF (2.29 fF), ``clk_core`` at 3.19 fF (3.00 fF) and ``s_load_tdata`` bits up to 2.36 fF
-  (1.85 fF). The budgets and the driver and load that the constraints assume are unchanged.
+- **Input loads.** The port buffers and their wires are its own, so the inputs' capacitances in the
+  Liberty differ from the 1.0 GHz grade's: at SS, 165 inputs are more than 0.01 fF higher and 142
+  lower. The highest is ``scan_in[0]`` at 5.27 fF (the 1.0 GHz grade's highest, ``scan_in[7]``,
+  12.66 fF); ``pclk`` reads 3.88 fF (3.74 fF) and ``clk_core`` 2.93 fF (2.92 fF). The budgets and the
+  driver and load that the constraints assume are unchanged.
 
 ======================================== ============================ ============================
-item                                     release 1.0                  derivative
+item                                     1.0 GHz grade                derivative
 ======================================== ============================ ============================
-mean arrival at the top's registers      525.7 / 379.8 / 296.7 ps     525.5 / 381.3 / 299.4 ps
+mean arrival at the top's registers      522.5 / 378.3 / 296.3 ps     530.9 / 384.0 / 300.1 ps
 (SS / TT / FF)
-latest register (SS / TT / FF)           527.3 / 390.0 / 310.8 ps     531.5 / 393.8 / 314.4 ps
-skew across the cluster, SS              41.0 ps                      41.3 ps
-power at TT on the workload              91.9 mW                      86.5 mW
+latest register (SS / TT / FF)           522.8 / 386.2 / 307.6 ps     532.1 / 391.0 / 310.7 ps
+skew across the cluster, SS              37.7 ps                      43.3 ps
+power at TT on the workload              91.8 mW                      86.6 mW
 supply current at 0.70 V                 131 mA                       124 mA
-static drop, tile and top                0.07% + 1.24% = 1.31%        0.068% + 1.094% = 1.162%
-left to the chip grid of the 2%          0.69%                        0.838%
+static drop, tile and top                0.07% + 1.17% = 1.24%        0.068% + 1.095% = 1.164%
+left to the chip grid of the 2%          0.76%                        0.836%
 ======================================== ============================ ============================
 
 What stays release 1.0's: the outline (463.158 x 190.080 um), the 561 pins of the LEF abstract, which
 equals release 1.0's pin for pin, the supply pins and the 207 feed points of each net, the ports, the
 registers (ID included, 0x4154_1001, so software cannot tell the two apart and needs not), the cycles
 (308 a block), the modes, clock names, port budgets and constraints apart from the SRAM derate, and the
-balancing at the mean arrival, which moves by -0.2, +1.5 and +2.7 ps at SS, TT and FF.
+balancing at the mean arrival, which moves by +5.2, +4.2 and +3.4 ps at SS, TT and FF against release
+1.0's (+8.4, +5.7 and +3.8 ps against the 1.0 GHz grade's present layout).
 
 The power-recovery revision
 ---------------------------
@@ -156,45 +156,48 @@ The power-recovery revision
 The revision ``attn_cluster_lp`` is the 1.0 GHz cluster with each SRAM clocked only in the cycles where
 it is accessed, for a chip that wants the cluster's power lower with nothing else changed. Its
 hand-off is ``build/handoff_lp`` (``make handoff-lp``), with the released 1.0 GHz tile's views, which it
-uses unchanged. The figures come from the run record "Sign-off of the power-recovery revision".
+uses unchanged. The figures come from the run record "Release 1.5".
 
 What differs for the chip:
 
-- **Power.** The SRAM clocks stop while a macro is not accessed, so the cluster draws 74.0 mW on the
-  workload at TT in place of 91.9 mW, 22.8 nJ a block in place of 28.3 nJ. The saving lies in the SRAM
+- **Power.** The SRAM clocks stop while a macro is not accessed, so the cluster draws 74.2 mW on the
+  workload at TT in place of 91.8 mW, 22.8 nJ a block in place of 28.3 nJ. The saving lies in the SRAM
   clock pins, which the kit's views charge at every edge. Those views are typical only, so the saving
   is an estimate of the views and not of a memory compiler's macro. For IR the SRAMs keep 5 and 2 mW
   each, since an access draws what it did.
-- **Scan.** Chains 32 and 33 of the top hold 1,239 and 1,240 flops (release 1.0: 1,227 and 1,228),
-  the spare flops among their additions. The other chains, the ports, the clocks of each chain and the
-  polarities of the shift are release 1.0's. Every SRAM clock gate's test enable is on ``scan_en``, so
+- **Scan.** Chains 32 and 33 of the top hold 1,240 flops each (the 1.0 GHz grade: 1,228 each), the
+  spare flops among their additions. The other chains, the ports, the clocks of each chain and the
+  polarities of the shift are the 1.0 GHz grade's. Every SRAM clock gate's test enable is on ``scan_en``, so
   every macro is clocked in shift as before.
 - **Spare cells.** 24 groups in the column, listed in ``attn_cluster_spares.txt``, as in the 1.2 GHz
   grade.
-- **Input loads.** The port buffers and their wires are new, so the inputs' capacitances in the
-  Liberty differ from release 1.0's: at SS, 198 inputs are more than 0.01 fF higher and 110 lower, the
-  highest ``scan_in[5]`` at 10.63 fF (release 1.0's highest, ``scan_in[9]``, 11.68 fF). The budgets and
+- **Input loads.** The port buffers and their wires are its own, so the inputs' capacitances in the
+  Liberty differ from the 1.0 GHz grade's: at SS, 157 inputs are more than 0.01 fF higher and 149
+  lower, the highest ``scan_in[13]`` at 6.20 fF (the 1.0 GHz grade's highest, ``scan_in[7]``,
+  12.66 fF). The budgets and
   the driver and load that the constraints assume are unchanged.
 
 ======================================== ============================ ============================
-item                                     release 1.0                  revision
+item                                     1.0 GHz grade                revision
 ======================================== ============================ ============================
-power at TT on the workload              91.9 mW                      74.0 mW
+power at TT on the workload              91.8 mW                      74.2 mW
 energy of one block, whole workload run  28.3 nJ                      22.8 nJ
-energy of one block, load window         32.8 nJ                      27.5 nJ
+energy of one block, load window         32.8 nJ                      27.6 nJ
 SRAM clock and input pins (Liberty)      21.7 mW                      3.9 mW
 supply current at 0.70 V                 131 mA                       106 mA
-mean arrival at the top's registers (SS  525.7 / 379.8 / 296.7 ps     524.5 / 379.2 / 296.6 ps
+mean arrival at the top's registers (SS  522.5 / 378.3 / 296.3 ps     526.8 / 381.3 / 298.8 ps
 / TT / FF)
-latest register (SS / TT / FF)           527.3 / 390.0 / 310.8 ps     526.6 / 388.6 / 309.5 ps
-skew across the cluster, SS              41.0 ps                      44.4 ps
-static drop, tile and top                0.07% + 1.24% = 1.31%        0.068% + 0.820% = 0.889%
+latest register (SS / TT / FF)           522.8 / 386.2 / 307.6 ps     539.1 / 395.6 / 314.6 ps
+skew across the cluster, SS              37.7 ps                      58.9 ps
+static drop, tile and top                0.07% + 1.17% = 1.24%        0.068% + 0.897% = 0.965%
 ======================================== ============================ ============================
 
 What stays release 1.0's: the outline (463.158 x 190.080 um), the LEF abstract, which is release 1.0's
 byte for byte (561 pins), the supply pins and the 207 feed points of each net, the ports, the registers
 (ID 0x4154_1001), the cycles (308 a block), the modes, clock names, port budgets and constraints, which
-are release 1.0's files, and the balancing at the mean arrival.
+are release 1.0's files, and the balancing at the mean arrival, which moves by +1.1, +1.5 and +2.1 ps
+at SS, TT and FF against release 1.0's (+4.3, +3.0 and +2.5 ps against the 1.0 GHz grade's present
+layout).
 
 Outline and pins
 ----------------
@@ -265,16 +268,16 @@ part                                drop          mV          source
 =================================== ============= =========== ==================================
 specification, per rail             2.00%         14.0
 tile, from its M5 straps            0.07%         0.48        run record "Release 1.0"
-top, from the M7 feed points        1.24%         8.7         run record "Release 1.0" (VDD)
-cluster, both levels added          1.31%         9.2
-left to the chip grid               0.69%         4.8
+top, from the M7 feed points        1.17%         8.2         run record "Release 1.5" (VSS)
+cluster, both levels added          1.24%         8.7
+left to the chip grid               0.76%         5.3
 =================================== ============= =========== ==================================
 
-The top's figure is the worse of the two rails. Taking the top's 1.24% alone would leave 0.76%
-(5.3 mV), but the tile's drop sits behind the top's, so the chip grid should keep within
-0.69% at every feed point of every cluster.
+The top's figure is the worse of the two rails. Taking the top's 1.17% alone would leave 0.83%
+(5.8 mV), but the tile's drop sits behind the top's, so the chip grid should keep within
+0.76% at every feed point of every cluster.
 
-The drop rests on the workload's power at TT, 91.9 mW for the cluster (run record "Release 1.0"),
+The drop rests on the workload's power at TT, 91.8 mW for the cluster (run record "Release 1.5"),
 in which the SRAMs count only their stated figures (5 mW for each 256x128 and 2 mW for each 256x32).
 The 32 clusters together draw about 2.9 W at that activity.
 
@@ -295,30 +298,32 @@ Insertion delay of clk_core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A register inside the cluster sees ``clk_core`` at the pin plus the cluster's insertion delay. The
-project's flat check times all 57,899 register and SRAM clock pins of the top and the eight tiles from
-the pin (run record "Release 1.0"):
+project's flat check times all 57,900 register and SRAM clock pins of the top and the eight tiles from
+the pin (run record "Release 1.5"):
 
 ====== ============ ========== ================= ==================================
 corner latest       skew       earliest          mean of the top's registers
 ====== ============ ========== ================= ==================================
-SS     527.3 ps     41.0 ps    486.3 ps          525.7 ps
-TT     390.0 ps     32.4 ps    357.6 ps          379.8 ps
-FF     310.8 ps     30.1 ps    280.7 ps          296.7 ps
+SS     522.8 ps     37.7 ps    485.1 ps          522.5 ps
+TT     386.2 ps     27.7 ps    358.5 ps          378.3 ps
+FF     307.6 ps     23.9 ps    283.7 ps          296.3 ps
 ====== ============ ========== ================= ==================================
 
 The earliest arrival is the latest minus the skew. The last column is sign-off's mean clock arrival at
 the top's own registers, which is the reference of every port budget below. The specification's
-limits are 595 ps of insertion, to match the neighbouring clusters, and 100 ps of skew.
+limits are 595 ps of insertion, to match the neighbouring clusters, and 100 ps of skew. Release 1.0's
+layout had means of 525.7, 379.8 and 296.7 ps, so a chip tree balanced for it sees this layout's
+reference 3.2, 1.5 and 0.4 ps earlier, which the outside share of each budget covers.
 
-``pclk`` has a small tree of its own, about 129 ps at SS and 76 ps at FF from the pin to its registers
-(sign-off's clock figures of the same run). Its 5 ns budgets make this of little weight.
+``pclk`` has a small tree of its own, whose registers see the pin about 92 ps later at SS and 51 ps at
+FF on average (sign-off's clock figures of the same run). Its 5 ns budgets make this of little weight.
 
 Balancing 32 clusters
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every cluster is the same layout, so the 32 insertion delays are equal but for on-chip variation. The
 chip tree should balance the 32 ``clk_core`` pins against each other and treat each pin as a sink that
-is 525.7 ps deep at SS and 296.7 ps deep at FF. The cluster's budgets assume that the register on the
+is 522.5 ps deep at SS and 296.3 ps deep at FF. The cluster's budgets assume that the register on the
 other side of a port is clocked exactly when the cluster's reference register is. Any difference has to
 come out of the outside share of the budget.
 
@@ -337,15 +342,15 @@ For example, take the router beside a load port. Suppose the chip tree reaches t
 ====================================== ===================== =====================
 step                                   SS                    FF
 ====================================== ===================== =====================
-cluster reference, pin plus mean       300 + 525.7 = 825.7   170 + 296.7 = 466.7
+cluster reference, pin plus mean       300 + 522.5 = 822.5   170 + 296.3 = 466.3
 router registers                       785.0                 450.0
-d                                      +40.7                 +16.7
-router to ``s_load_tdata``, longest    400 + 40.7 = 440.7
-router to ``s_load_tdata``, shortest                         at least 16.7
-``s_load_tready`` to the router        400 - 40.7 = 359.3
+d                                      +37.5                 +16.3
+router to ``s_load_tdata``, longest    400 + 37.5 = 437.5
+router to ``s_load_tdata``, shortest                         at least 16.3
+``s_load_tready`` to the router        400 - 37.5 = 362.5
 ====================================== ===================== =====================
 
-The cluster's mean insertion grows by a factor of 1.77 from FF to SS (296.7 ps to 525.7 ps). A chip
+The cluster's mean insertion grows by a factor of 1.76 from FF to SS (296.3 ps to 522.5 ps). A chip
 tree built from other cells may scale differently, so d has to be worked out at each corner.
 
 Port budgets
@@ -400,7 +405,7 @@ two ports counts against the router:
 
    # router ports facing one cluster's load port (port names and wire delay are examples)
    set cluster_share [expr {1000 - 400}]
-   set early 40.7
+   set early 37.5
    set wire 10.0
    set data [get_ports {to_cluster_tvalid to_cluster_tdata* to_cluster_tuser* to_cluster_tlast}]
    set ready [get_ports to_cluster_tready]
@@ -480,10 +485,10 @@ chain                clock      1.0 GHz grade     1.2 GHz, revision 1   1.2 GHz,
 4t, 4t+1, 4t+2       clk_core   1,732, true       1,748, true           1,748, true
 (tile t = 0 to 7)
 4t+3                 clk_core   1,733, inverted   1,749, inverted       1,749, inverted
-32                   clk_core   1,227, inverted   1,239, inverted       1,238, true
+32                   clk_core   1,228, true       1,240, true           1,239, inverted
 33                   clk_core   1,228, true       1,240, true           1,240, true
 34                   pclk       60, true          60, true              61, inverted
-all 35 chains                   57,947            58,483                58,483
+all 35 chains                   57,948            58,484                58,484
 ==================== ========== ================= ===================== =====================
 
 Chain k of tile t runs from ``scan_in[4t+k]`` to the tile and back to ``scan_out[4t+k]`` by wire.
@@ -493,9 +498,9 @@ Chains 32 and 33 hold the top's ``clk_core`` flops (north and south half of the 
 
 The table is the report of the project's scan check, ``make check-scan-top``, which joins the final
 netlists of a level's top and tile and shifts every chain through the cluster's ports, first with both
-clocks and then chain 34 on ``pclk`` alone and the others on ``clk_core`` alone. In release 1.2 it ran
-on the final netlists of both grades and of revision 2 (for revision 2 within ``make eco-checks
-GRADE=1200``) and shifted all 35 chains of each with no error in both ways (run record "Release 1.2").
+clocks and then chain 34 on ``pclk`` alone and the others on ``clk_core`` alone. In release 1.5 it ran
+on the final netlists of every level, revision 2's within ``make eco-checks GRADE=1200``, and shifted
+all 35 chains of each with no error in both ways (run record "Release 1.5").
 
 The scan flops (``SDFHx1`` and ``SDFLx1``) have only a QN output, so every stage inverts the shifted
 bit, and a chain of odd length returns its input inverted. The test program has to take the polarity of
@@ -566,19 +571,20 @@ Estimates and what was not checked
   The activity comes from a simulation without cell delays, so glitch power is left out.
 - Only the static IR drop was analysed, with ideal supplies at the feed points. No dynamic drop was
   analysed.
-- DRC ran the flow's deck on sampled windows: five draws covered 529 of the cluster's 940 windows and
-  87 of the tile's 100 on the release's GDS (run record "Release 1.0"), with no marker beyond the rules
-  that stock blocks also break (about 111,000 such markers in the cluster's draws and 17,000 in the
-  tile's, which were not judged). The SRAMs were checked as their LEF pins only.
+- DRC ran the flow's deck on sampled windows: the default draw covered 188 of the cluster's 940 windows
+  on release 1.5's GDS (run record "Release 1.5"), and five draws 87 of the tile's 100 on release 1.0's,
+  which the tile still is (run record "Release 1.0"), with no marker beyond the rules that stock blocks
+  also break (about 112,000 such markers in the cluster's draw and 17,000 in the tile's, which were not
+  judged). The SRAMs were checked as their LEF pins only.
 - The kit has no LVS deck. LVS as sign-off ran it traced the GDS's metal and vias to the cells' pins and
   extracted no devices, and at the cluster level it traced the tiles and SRAMs to their pins only.
 - The kit has no antenna rules, so antennas were not checked.
 - Sign-off used one set of RC rules for the slow and the fast corner, so the SS and FF parasitics carry
   the same wire capacitance.
 - The cluster's own sign-off timed the tiles through their Liberty views. Flat timing of the top with all
-  eight tiles is the project's own check, and it met setup by 30.5 ps at SS and hold by 10.1 ps at FF
-  (run record "Release 1.0").
+  eight tiles is the project's own check, and it met setup by 30.5 ps at SS and hold by 10.8 ps at FF
+  (run record "Release 1.5").
 - The tile's tree takes 198.2 ps from its pin at SS on average, over the first plan's 180 ps. The split
   of the 595 ps was derived again from the measured trunk and tiles (section "Clock plan" of
-  "Floorplan and clocking"), and the cluster's 527.3 ps keeps 67.7 ps of it.
+  "Floorplan and clocking"), and the cluster's 522.8 ps keeps 72.2 ps of it.
 - Only the R0 orientation was built and checked.

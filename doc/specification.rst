@@ -193,20 +193,22 @@ Size
 The plan estimated 28,000 placed cells for the tile and 11,000 for the top's own logic, about 235,000
 for the cluster. At the first synthesis the tile came to 24,922 cells with 16 lanes and 22,832 with 8
 (run record "Tile first synthesis"), so ``LANES`` is 16, the nearer of the two to 28,000. The final
-layouts (run record "Second sign-off") hold these standard cells, without fill and tap cells:
+layouts hold these standard cells, without fill and tap cells, counted by instance name on the final
+DEFs: the tile's as in every release (run record "Second sign-off"), the top's as laid out for release
+1.5 (run record "Release 1.5"):
 
 ============================ ========== ========== ==========================
                              tile       top        cluster (8 tiles and top)
 ============================ ========== ========== ==========================
 plan                         28,000     11,000     about 235,000
-synthesis                    26,153     5,934
-kept from synthesis          25,844     5,917
-hold buffers and delay cells 3,055      1,641
-repair buffers               1,259      2,426
-clock tree                   735        348
-port buffers                 621        486
-tie cells, scan buffers      3          170
-final                        31,517     10,988     263,124
+synthesis                    26,153     5,910
+kept from synthesis          25,843     5,908
+hold buffers and delay cells 3,055      1,516
+repair buffers               1,259      2,424
+clock tree                   735        329
+port buffers                 621        475
+tie cells, scan buffers      4          171
+final                        31,517     10,823     262,959
 ============================ ========== ========== ==========================
 
 The tile ends 3,517 cells over its estimate and the cluster about 28,000 over, almost all of it the

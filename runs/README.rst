@@ -333,3 +333,13 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 on 188 of 940 windows in the revision
      - released hand-offs byte for byte release 1.3's; the revision's as in its ``--record`` run
+   * - ``release_1_5.rst``, all seven levels
+     - tiles and tops, both grades, revision 2, the 256x256 derivative and the power-recovery revision,
+       every top laid out again for the load port's mend
+     - SIGNOFF PASS under the release bars, clean clone
+     - +48.0, +34.9, +34.9, +56.7 and +28.7 func at the five tops
+     - 0
+     - +8.8, +10.6, +10.6, +11.8 and +9.5 (FF)
+     - 0
+     - 0 on 188 of 940 windows at each top; revision 2's drawn again by seed
+     - tiles byte for byte release 1.4's; the tops' hand-offs new, their LEF abstracts as released
