@@ -1,4 +1,5 @@
 # Entries that both grades of the cluster share
+include = ["signoff/attn_cluster_reset_bench.toml"]
 
 [[macro]]
 name = "fakeram_256x128"

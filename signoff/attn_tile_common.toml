@@ -1,4 +1,5 @@
 # Entries that both grades of the tile share
+include = ["signoff/attn_tile_reset_bench.toml"]
 
 # Shift runs at 10 ns, and the top gives its scan ports half of that.
 [[timing.port]]

@@ -54,3 +54,27 @@ bench-sim: SHELL := /bin/bash
 bench-sim:
 	@test -n '$(SIMULATE)' || { echo 'SIMULATE is not set: include tools/tools.mk'; exit 1; }
 	$(call run_all,$(BENCH_DIR)/sim,$(SIMULATE) $(BENCH_SOURCES))
+
+# Second bench, with core resets swept across a case. Its files and runs are the extra bench entry of
+# the sign-off configuration.
+RESET_BENCH_CONFIG := signoff/attn_cluster_reset_bench.toml
+reset_bench = $(shell python3 -c 'import tomllib; b = tomllib.load(open("$(RESET_BENCH_CONFIG)", "rb"))["extra_bench"][0]; print($(1))')
+RESET_BENCH_TOP := $(call reset_bench,b["top"])
+RESET_BENCH_FILES := $(call reset_bench," ".join(b["files"]))
+reset_bench_runs = python3 -c 'import tomllib; [print(r) for r in tomllib.load(open("$(RESET_BENCH_CONFIG)", "rb"))["extra_bench"][0]["plusargs"]]'
+
+.PHONY: bench-reset-build bench-reset-run
+
+bench-reset-build: $(BENCH_DIR)/reset/bench
+
+$(BENCH_DIR)/reset/bench: $(BENCH_RTL) $(BENCH_MODELS) $(RESET_BENCH_FILES) $(RESET_BENCH_CONFIG) design.json
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module $(RESET_BENCH_TOP) --Mdir $(@D) -o bench \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(RESET_BENCH_FILES) > $(BENCH_DIR)/reset_verilator.log 2>&1 \
+	  || { grep -m5 '%Error' $(BENCH_DIR)/reset_verilator.log; exit 1; }
+
+bench-reset-run: SHELL := /bin/bash
+bench-reset-run: bench_runs = $(reset_bench_runs)
+bench-reset-run: $(BENCH_DIR)/reset/bench
+	$(call run_all,$(BENCH_DIR)/reset_runs,$(BENCH_DIR)/reset/bench +verilator+seed+1)
