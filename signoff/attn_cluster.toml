@@ -22,3 +22,11 @@ sdc = ["constraints/attn_cluster_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/attn_cluster_shift.sdc"]
+
+# Every run of the cluster bench passes on a dot unit whose position stage keeps its valid through a
+# core reset. Both runs of the reset sweep bench must fail on it.
+[[fault]]
+name = "position_valid_reset"
+patch = "checks/faults/position_valid_reset.patch"
+command = "make -f tb/bench.mk bench-reset-run"
+says = "0 passed, 2 failed"
