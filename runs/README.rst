@@ -343,3 +343,13 @@ tile's abstract views taken before routing, are estimates.
      - 0
      - 0 on 188 of 940 windows at each top; revision 2's drawn again by seed
      - tiles byte for byte release 1.4's; the tops' hand-offs new, their LEF abstracts as released
+   * - ``release_1_6.rst``, all seven levels
+     - the same levels rebuilt from unchanged RTL, with the reset sweep bench and the fault
+       ``position_valid_reset`` in sign-off
+     - SIGNOFF PASS under the release bars, clean clone
+     - as release 1.5
+     - 0
+     - as release 1.5
+     - 0
+     - as release 1.5
+     - GDS and netlists byte for byte release 1.5's
